@@ -457,7 +457,7 @@ module ewu_fma (
     assign significand = lead_top ? stage3_window[25:2] : stage3_window[24:1];
     assign round_bit = lead_top ? stage3_window[1] : stage3_window[0];
     assign sticky = stage3_sticky | (lead_top & stage3_window[0]);
-    assign full = stage3_ones_core & (lead_top ? stage3_window[25] : stage3_window[1]);
+    assign full = stage3_ones_core & (lead_top | stage3_window[1]);
     assign full_low = stage3_ones_low_core & (lead_top ? stage3_window[13] : stage3_window[1]);
     assign exponent = lead_top ? stage3_exponent : (stage3_exponent - 10'd1);
     assign exponent_up = lead_top ? (stage3_exponent + 10'd1) : stage3_exponent;
@@ -493,22 +493,19 @@ module ewu_fma (
     assign fraction[11:0] = round_up ? low_up : significand[11:0];
     assign fraction[22:12] = carry_low ? high_up[10:0] : significand[22:12];
 
-    // detect overflow and flush for the exponent with and without the rounding carry
-    wire [7:0]  final_exponent;
-    wire        overflow_kept;
-    wire        overflow_carried;
-    wire        flush_kept;
-    wire        flush_carried;
-    wire        overflow;
-    wire        flush;
+    // Detect overflow and flush for the exponent with and without the rounding carry. A
+    // carry from exponent 254 packs as Inf by itself, so overflow needs no carried form.
+    wire [7:0] final_exponent;
+    wire       overflow;
+    wire       flush_kept;
+    wire       flush_carried;
+    wire       flush;
     wire [31:0] packed_result;
 
     assign final_exponent = carry_out ? exponent_up[7:0] : exponent[7:0];
-    assign overflow_kept = ~exponent[9] & (exponent[8] | (&exponent[7:0]));
-    assign overflow_carried = ~exponent_up[9] & (exponent_up[8] | (&exponent_up[7:0]));
+    assign overflow = ~exponent[9] & (exponent[8] | (&exponent[7:0]));
     assign flush_kept = exponent[9] | ~|exponent;
     assign flush_carried = exponent_up[9] | ~|exponent_up;
-    assign overflow = carry_out ? overflow_carried : overflow_kept;
     assign flush = stage3_zero | (carry_out ? flush_carried : flush_kept);
 
     // pack NaN, Inf, zero or the rounded value

@@ -20,8 +20,9 @@ module ewu_fma_lza (
     assign one_below = {both_one[76:0], 1'b0};
     assign zero_below = {both_zero[76:0], 1'b1};
 
-    // Mark the leading digit of a + b for either sign. The mark is exact or one column too
-    // high, and the normalizer takes the extra column out.
+    // Mark the leading digit of a + b for either sign, after Schmookler and Nowka, "Leading
+    // Zero Anticipation and Detection -- A Comparison of Methods" (ARITH 15, 2001). The
+    // highest mark is exact or one column too high.
     assign indicator = (toggle[78:1] & ((both_one[77:0] & ~zero_below) | (both_zero[77:0] & ~one_below)))
                      | (~toggle[78:1] & ((both_zero[77:0] & ~zero_below) | (both_one[77:0] & ~one_below)));
 

@@ -40,11 +40,11 @@ module ewu_fma_multiplier (
 
     localparam TOTAL_ROWS = first_row(LEVELS + 1);
 
-    wire [26:0]             digits;
-    wire [ROWS-1:0]         negative;
+    wire [26:0]                 digits;
+    wire [ROWS-1:0]             negative;
     wire [TOTAL_ROWS*WIDTH-1:0] tree_rows;
-    wire [WIDTH-1:0]        final_sum;
-    wire [WIDTH-1:0]        final_carry;
+    wire [WIDTH-1:0]            final_sum;
+    wire [WIDTH-1:0]            final_carry;
 
     // pad the multiplier for overlapping digit groups
     assign digits = {2'b00, multiplier, 1'b0};
