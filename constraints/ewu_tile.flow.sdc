@@ -1,0 +1,10 @@
+# Tile flow constraints
+
+source constraints/ewu_tile.func.sdc
+
+# Leave the scan enable free in the flow, so that the shift paths get hold repair too.
+unset_case_analysis [get_ports {north_bc_in[74]}]
+
+# The scan enable changes only between shift and capture, at the shift clock's rate of a tenth.
+set_multicycle_path -setup 10 -from [get_ports {north_bc_in[74]}]
+set_multicycle_path -hold 9 -from [get_ports {north_bc_in[74]}]

@@ -1,0 +1,22 @@
+# Top setup
+
+namespace eval ewu {
+    variable level ewu_top
+    variable top ewu_top
+    # The tile comes in as a black box from its own timing view.
+    variable rtl [concat [lsort [glob rtl/lib/*.v]] [lsort [glob rtl/top/*.v]]]
+    variable blackboxes {}
+    variable keep_modules {}
+    variable flow_sdc constraints/ewu_top.flow.sdc
+    variable func_sdc constraints/ewu_top.func.sdc
+    variable shift_sdc constraints/ewu_top.shift.sdc
+    variable top_layer M7
+    variable block_lefs {build/ewu_tile/ewu_tile.lef}
+    variable block_views {build/ewu_tile/ewu_tile_CORNER.lib}
+    variable block_gds {build/ewu_tile/final.gds}
+    variable block_cell ewu_tile
+    # flops on fabric_clk, which take the top's last chain
+    variable fabric_cells {u_axil_regs.* u_fabric_ctrl.* u_fabric_reset.*}
+    # tiles, strip registers, port buffers
+    variable picture_groups {u_tile_* u_* port_*}
+}
