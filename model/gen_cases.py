@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import struct
 import sys
 import tempfile
 from collections import Counter
@@ -70,6 +71,22 @@ def beat(elements, scale):
     for index, code in enumerate(elements):
         value |= code << (8 * index)
     return value
+
+
+def element_code(value, fmt):
+    """Return the element code whose value at scale 127 is exactly value."""
+    bits = struct.unpack("<I", struct.pack("<f", value))[0]
+    for code in range(256):
+        if m.decode(code, 127, fmt) == bits:
+            return code
+    raise ValueError(f"{value} is not an element of format {fmt}")
+
+
+def corner_block(fmt_a, fmt_b, scale_a, scale_b, value_a, value_b):
+    """Return a block with one operand pair in every element, both signs flipped in every other pair."""
+    code_a = element_code(value_a, fmt_a)
+    code_b = element_code(value_b, fmt_b)
+    return beat(alternating(code_a, 1), scale_a), beat(alternating(code_b, 1), scale_b)
 
 
 def fp32(sign, exponent, fraction):
@@ -305,6 +322,42 @@ def common_special_blocks(rng, fmt_a, fmt_b):
     return blocks
 
 
+# FMA corner jobs: mode, input formats, output format, alpha, then blocks of
+# (scale A, scale B, element A, element B). Most results sit on ties of the output grid,
+# where an FMA result one unit off in its last place already changes a code.
+FMA_CORNERS = (
+    # round-up carries into a tie
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x3F7FFFFF, ((127, 127, 0.75, 0.5), (127, 127, 0.5, 0.75))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, 0x3D7FFFFF, ((127, 127, 1.0, 1.0),)),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M3, 0x3FFFFFFF, ((127, 118, 2.0 ** -6, 1.0),)),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x387FF000, ((127, 127, 1.0, 1.25),)),
+
+    # sticky bit beside an addend in the window
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x3F800001, ((127, 127, 0.5, 0.75), (127, 98, 0.01953125, -1.375))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, 0x3F800001, ((127, 127, 1.0, 1.625), (127, 125, 2.0 ** -6, -1.125))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, 0x3FC00001, ((127, 102, 0.28125, -1.625), (127, 99, 0.02734375, -1.0))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x3F7FFFFE, ((127, 126, 0.25, -1.75),)),
+
+    # Each product is an exact tie and the addend lies 2^-103 or less below it, far
+    # under the window, so only its sticky bit decides the rounding.
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x3F8E38E4, ((127, 24, 1.125, 1.0), (127, 20, 1.125, 1.0))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, 0x3F4AAAAA, ((127, 24, 1.5, -1.0),)),
+
+    # Alpha times A misses -B by the last bit of the product, so the sum is a single bit
+    # about 26 places below the product's leading one.
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, 0x3FE38E39, ((127, 128, 1.125, -1.0), (131, 132, 1.125, -1.0))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x3FEEEEEF, ((127, 128, 1.875, -1.75),)),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M3, 0x3FAE8BA3, ((127, 127, 1.375, -1.875),)),
+
+    # Positive products against -0 make an effective subtraction, whose row of ones meets
+    # the carry-save runs that a saturated operand times about 2^-137 leaves in the adder.
+    (m.MODE_MUL, m.FMT_E5M2, m.FMT_E4M3, m.OUT_E4M3, ALPHA_ONE, ((4, 0xFE, 2.0 ** -14, 448.0), (4, 0xFE, 1.25 * 2.0 ** -14, 448.0))),
+    (m.MODE_MUL, m.FMT_E4M3, m.FMT_E5M2, m.OUT_E2M1, ALPHA_ONE, ((0xFE, 4, 448.0, 1.5 * 2.0 ** -14),)),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M3, 0x00001000, ((0xFE, 127, 448.0, -0.0),)),
+    (m.MODE_AXPY, m.FMT_E5M2, m.FMT_E4M3, m.OUT_E4M3, m.FP32_MAX, ((5, 127, 0.75 * 2.0 ** -14, -0.0),)),
+)
+
+
 def special_set():
     rng = random.Random(0x5CA1E)
     cases = CaseSet("special")
@@ -373,6 +426,11 @@ def special_set():
     cases.add_job(axpy, 0x7FC00000, [cancel[2]])
     cases.add_job(axpy, m.FP32_MAX, [cancel[2]])
     cases.add_job(m.make_config(m.MODE_MUL, fmt, fmt, m.OUT_E4M3), 0xFFC00001, [cancel[2]])
+
+    # Put each FMA corner in every lane of the array
+    for mode, fmt_a, fmt_b, out_fmt, alpha, blocks in FMA_CORNERS:
+        pairs = [corner_block(fmt_a, fmt_b, *block) for block in blocks]
+        cases.add_job(m.make_config(mode, fmt_a, fmt_b, out_fmt), alpha, pairs)
     return cases
 
 
