@@ -124,3 +124,11 @@ test:
 signoff: $(TILE)/final.odb $(TOP)/final.odb
 	$(SIGNOFF) signoff/ewu_tile.toml
 	$(SIGNOFF) signoff/ewu_top.toml
+
+# own checks
+-include checks.mk
+
+# continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -15,7 +15,6 @@ namespace eval ewu {
         $platform/gds/asap7sc7p5t_28_L_220121a.gds \
         $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
     variable layer_map $platform/KLayout/asap7.lyt
-    variable layer_properties $platform/KLayout/asap7.lyp
     variable tracks_tcl $platform/openRoad/make_tracks.tcl
     variable rc_tcl $platform/setRC.tcl
     variable site asap7sc7p5t
@@ -41,9 +40,9 @@ namespace eval ewu {
     variable tile_outline {}
     variable tile_aspect 1.5
     variable core_margin_x 0.864
+    variable core_margin_y 1.08
     # site and M5 track multiple that every tile origin and width keeps to
     variable block_grid 0.432
-    variable core_margin_y 1.08
     variable pin_layer M5
     variable pin_band 0.8
     variable pin_width 0.024
@@ -67,7 +66,6 @@ namespace eval ewu {
     variable m9_cut_pitch 0.114
 
     # scan
-    variable scan_flop SDFHx1_ASAP7_75t_L
     variable scan_chains 4
     variable lockup_latch DLLx1_ASAP7_75t_L
     variable scan_row_height 2.16
@@ -81,7 +79,6 @@ namespace eval ewu {
     variable slvt_share 0.28
     variable max_utilization 80
     variable buffer_cell BUFx4_ASAP7_75t_L
-    variable hold_buffer BUFx2_ASAP7_75t_L
 
     # clock tree
     variable clock_wire_layer M5
@@ -96,8 +93,6 @@ namespace eval ewu {
     variable picture_width 1200
 
     # routing
-    variable tile_top_layer M6
-    variable top_top_layer M7
     variable min_layer M2
     variable clock_min_layer M4
     variable layer_adjustment 0.25

@@ -38,11 +38,7 @@ foreach lib $ewu::block_views {
 
 # read the RTL
 ewu::say "reading the RTL of $ewu::top"
-set boxes {}
-foreach module $ewu::blackboxes {
-    lappend boxes --blackboxed-module $module
-}
-read_slang --std 1364-2005 --threads 1 --keep-hierarchy --top $ewu::top {*}$boxes {*}$ewu::rtl
+read_slang --std 1364-2005 --threads 1 --keep-hierarchy --top $ewu::top {*}$ewu::rtl
 hierarchy -check -top $ewu::top
 setattr -unset init
 

@@ -50,7 +50,6 @@ ewu::save_stage place_stitched
 global_placement -skip_initial_place -timing_driven -routability_driven -density $ewu::place_density \
     -pad_left $ewu::place_padding -pad_right $ewu::place_padding
 place_port_buffers
-place_at_pins $ewu::edge_registers
 global_connect
 ewu::save_stage place_global
 

@@ -4,15 +4,12 @@ namespace eval ewu {
     variable level ewu_tile
     variable top ewu_tile
     variable rtl [concat [lsort [glob rtl/lib/*.v]] [lsort [glob rtl/tile/*.v]]]
-    variable blackboxes {}
     variable keep_modules {ewu_lane}
     # ODB keeps the escapes of the flattened names
     variable west_cells {lane\\\[0\\\]*}
     variable east_cells {lane\\\[1\\\]*}
-    variable edge_registers {north_max_out*}
     variable flow_sdc constraints/ewu_tile.flow.sdc
     variable func_sdc constraints/ewu_tile.func.sdc
-    variable shift_sdc constraints/ewu_tile.shift.sdc
     variable top_layer M6
     variable block_lefs {}
     variable block_views {}

@@ -5,11 +5,9 @@ namespace eval ewu {
     variable top ewu_top
     # The tile comes in as a black box from its own timing view.
     variable rtl [concat [lsort [glob rtl/lib/*.v]] [lsort [glob rtl/top/*.v]]]
-    variable blackboxes {}
     variable keep_modules {}
     variable flow_sdc constraints/ewu_top.flow.sdc
     variable func_sdc constraints/ewu_top.func.sdc
-    variable shift_sdc constraints/ewu_top.shift.sdc
     variable top_layer M7
     variable block_lefs {build/ewu_tile/ewu_tile.lef}
     variable block_views {build/ewu_tile/ewu_tile_CORNER.lib}
