@@ -1,0 +1,60 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are
+at SS and hold figures at FF, both with 5% OCV and the specification's
+uncertainty. Slack is in ps, area is standard-cell area in um2. A record of
+each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+   * - `tile_r1 <tile_r1.rst>`_
+     - ewu_tile
+     - placement
+     - -0.7
+     - -7.0
+     - +6.1
+     - 0
+     - not run
+     - 2969
+   * - `tile_r1 <tile_r1.rst>`_
+     - ewu_tile
+     - route, extracted
+     - -6.6
+     - -106.1
+     - +3.5
+     - 0
+     - 0 router markers
+     - 3158
+   * - `top_r1 <top_r1.rst>`_
+     - ewu_top
+     - placement
+     - +28.2
+     - 0
+     - +9.9
+     - not run
+     - not run
+     - 2016 own, 16 tiles
+   * - `top_r1 <top_r1.rst>`_
+     - ewu_top
+     - clock tree (failed)
+     - -206.7
+     - -986.9
+     - -122.2 (SS), -110.5
+     - not run
+     - not run
+     - 2200 own
+
+The bench runs that decided something are recorded in `bench_r1.rst
+<bench_r1.rst>`_.
