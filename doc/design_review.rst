@@ -31,7 +31,7 @@ are runs of ``tb/ewu_tb.sv``.
        the chain names. Row 7, with ``south_chain_end`` tied high, starts the
        chain from its FMA outputs.
      - chain run
-     - fixed in the plan; test pending
+     - fixed; chain run passes
    * - R2
      - ``m_axis_tready`` is held high. An output entry is reserved by the X
        dispatch in cycle 16 and freed by the registered pop for the decision in
@@ -43,7 +43,7 @@ are runs of ``tb/ewu_tb.sv``.
        from decision to decision in the specification.
      - workload run (elements per ns), backpressure run (no bubble after a
        long stall is released)
-     - fixed in the plan; test pending
+     - fixed; the workload run measures 32 elements per ns and the backpressure run passes
    * - R3
      - START and done are toggles. After an odd number of jobs a core reset
        alone makes the core see a START edge and run a job that nobody asked
@@ -60,7 +60,7 @@ are runs of ``tb/ewu_tb.sv``.
      - core_reset, fabric_reset and both_resets runs (each reset after an odd
        and an even number of jobs, START during the other domain's reset,
        fabric reset in each cycle of the START transfer)
-     - fixed in the plan; test pending
+     - fixed; core_reset and fabric_reset runs pass
    * - R4
      - BUSY returns through a two-flop synchronizer, so a STATUS read two
        fabric cycles after START shows BUSY 0 and the previous job's DONE. A
@@ -71,7 +71,7 @@ are runs of ``tb/ewu_tb.sv``.
        cleared by that job's done event, and START clears DONE.
      - registers run (STATUS read in every fabric cycle after START and
        around the end of a job)
-     - fixed in the plan; test pending
+     - fixed; registers run passes
    * - R5
      - At FF the path from the strip launch register to row 0's slot 0
        register is about 50 ps. Hold needs 5 ps, 8 ps of uncertainty and 9 to
@@ -88,7 +88,7 @@ are runs of ``tb/ewu_tb.sv``.
        top-side buffers on the per-row signals (see S3 for the broadcast).
      - flat timing script at SS and FF, clock script's strip to row 0 skew
        at both corners (both in ``make signoff``)
-     - fixed in the plan; test pending
+     - fixed in the plan and the constraints; flat timing not run yet, since the top's clock tree is open
    * - R6
      - A elements 0x38 at scale 0x00 (2^-127) times B elements 0x38 at scale
        0xFE (2^127) are exactly 1.0, so every output element encodes 256 with
@@ -99,7 +99,7 @@ are runs of ``tb/ewu_tb.sv``.
        flushed.
      - the model's own tests, special run (this pair of scales in both input
        formats)
-     - fixed in the plan; test pending
+     - fixed; model test and special run pass
    * - R7
      - A tile has 8 north operand slots and 7 south, so ``north_op_in[255:224]``
        of rows 1 to 7 (448 inputs) has no driver and floats into a feedthrough
@@ -107,7 +107,7 @@ are runs of ``tb/ewu_tb.sv``.
      - low
      - These inputs are tied low in the top.
      - the top's structure check
-     - fixed in the plan; test pending
+     - fixed in the RTL; structure check not run yet
    * - S1
      - A 1,000-block job runs with block 300 in the array when
        ``fabric_rst_n`` alone is pulsed. The registers reset, so STATUS shows
@@ -122,7 +122,7 @@ are runs of ``tb/ewu_tb.sv``.
        nor acknowledged, until the orphaned job has drained, so BUSY follows
        the new job only.
      - fabric_reset run
-     - fixed in the plan; test pending
+     - fixed; fabric_reset run passes
    * - S2
      - Software writes START and ``core_rst_n`` alone falls before the core
        commits. No job was running in the core, so no done event comes and
@@ -134,7 +134,7 @@ are runs of ``tb/ewu_tb.sv``.
        1, whatever state either handshake is in.
      - core_reset run (core reset in each cycle of the START and done
        transfers)
-     - fixed in the plan; test pending
+     - fixed; core_reset run passes
    * - S3
      - The strip drives each broadcast bit once into row 0, and rows 1 to 7
        take the same net through feedthroughs, so a top-side hold buffer for
@@ -147,7 +147,7 @@ are runs of ``tb/ewu_tb.sv``.
        250 ps. Top-side hold buffers are kept for the per-row signals.
      - flat timing script at SS and FF (row 0 hold and row 7 setup on the
        broadcast)
-     - fixed in the plan; test pending
+     - fixed in the constraints; flat timing not run yet
    * - S4
      - AXPY with ALPHA = 0x3FFFFFFF, a = 2^-127 (E4M3 0x38 at scale 0x00), b =
        0 and every other result zero. The exact result 2^-126 - 2^-150 becomes
@@ -161,4 +161,4 @@ are runs of ``tb/ewu_tb.sv``.
        same, and the case is a directed test.
      - the model's own tests, FMA unit bench (``tests/unit/fma``), special
        run
-     - fixed in the plan; test pending
+     - fixed; model test, FMA unit bench and special run pass

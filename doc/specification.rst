@@ -262,8 +262,11 @@ each X, so the tiles keep no pointers.
 Size
 ====
 
-The planned figures are given below. The measured counts of the first
-synthesis and of later runs are given in the implementation records.
+The planned figures are given below with the measured ones. The unit counts
+come from synthesizing each unit alone with ABC at a 1,000 ps target, and the
+tile, top and engine counts from the flow's synthesis (run tile_r1 and top_r1
+in the run records). LANES = 2 is nearest the planned tile size, since one lane
+is about 10,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -273,28 +276,28 @@ synthesis and of later runs are given in the implementation records.
      - measured
    * - decode, per lane
      - 300 cells
-     - see runs
+     - 502 cells (two decoders)
    * - FMA, per lane
      - 6,000 cells, 450 flops
-     - see runs
+     - 6,679 cells, 475 flops
    * - result buffer, per lane
      - 1,900 cells, 640 flops
-     - see runs
+     - 1,246 cells, 640 flops
    * - requantizer, per lane
      - 700 cells
-     - see runs
+     - 255 cells
    * - tile (LANES = 2)
      - 24,000 cells
-     - see runs
+     - 21,121 cells
    * - top, cells of its own
      - 12,000 cells
-     - see runs
+     - 12,181 cells
    * - whole engine (16 tiles and top)
      - 396,000 cells
-     - see runs
+     - 350,117 cells
    * - tile outline
      - 94 x 63 um at 52% utilization
-     - see runs
+     - 90.288 x 61.020 um at 52.0%
 
 The tile's four units add up to about 17,800 cells for two lanes. The chain
 stage, the settings register, the feedthrough repeaters and the clock gates
@@ -576,11 +579,13 @@ Floorplan
 Tile
 ----
 
-The tile outline is about 94 x 63 um (3:2, width to height). It is sized at 52%
-utilization, because the feedthroughs take routing tracks over the logic, and
-it is fixed at RTL freeze from the synthesized area. The 5,920 um^2 outline
-holds about 3,080 um^2 of cells, which is the planned 24,000 cells at an
-average of 0.13 um^2.
+The tile outline is about 3:2 (width to height), sized so that the
+synthesized cell area fills 52% of the core, because the feedthroughs take
+routing tracks over the logic. It is fixed at RTL freeze from the synthesized
+area. The plan's 94 x 63 um assumed 24,000 cells at an average of 0.13 um^2.
+The first synthesis gave 2,710 um^2, so the outline is 90.288 x 61.020 um
+(1.48:1), on the 0.432 um grid that keeps every tile origin on a site and an
+M5 track, with 0.864 um and 1.08 um between core and outline.
 
 Lane 0 is placed in the west half and lane 1 in the east half. Each lane has
 its operand register and decode under the north pins, the FMA in the south
@@ -591,7 +596,7 @@ whole tile. Feedthroughs run on M5 over the logic, with their repeaters within
 
 The tile has 483 north pins and 435 south pins, all on M5 at two-track pitch
 (0.096 um) within the middle 80% of the edge. They need 46.4 um and 41.8 um of
-the 75.2 um available. A north pin and the south pin that it feeds in the tile
+the 72.2 um available. A north pin and the south pin that it feeds in the tile
 below share an x position, so every net between tiles is a straight wire across
 the channel, and the shift by one slot is made inside the tile. The clock pin
 is at the centre of the north edge.
@@ -610,13 +615,13 @@ and the margins at the die edge are 5 um.
      - sum
      - um
    * - width
-     - 2 x 94 tiles + 10 channel + 2 x 5 margins
-     - 208
+     - 2 x 90.288 tiles + 10 channel + 2 x 5 margins, rounded up to the grid
+     - 200.880
    * - height
-     - 8 x 63 tiles + 7 x 10 channels + 24 strip + 10 channel + 2 x 5 margins
-     - 618
+     - 8 x 61.020 tiles + 7 x 10 channels + 24 strip + 10 channel + 2 x 5 margins, rounded up to the grid
+     - 602.370
 
-A column is 574 um long. The strip holds, from west to east, the AXI4-Lite
+A column is 558.16 um long. The strip holds, from west to east, the AXI4-Lite
 register bank and its crossing, the job sequencer and credit counters, the
 input skids and launch registers above each column, the column maximum and X
 logic at the centre, and the result capture, packer and output FIFO at the
