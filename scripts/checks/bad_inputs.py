@@ -1,0 +1,105 @@
+"""Bad netlists, parasitics and RTL for the check self-tests"""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+
+def cut_chain(source, target):
+    """Tie the scan input of the hundredth scan flop low."""
+    with open(source) as stream:
+        text = stream.read()
+    flops = list(re.finditer(r"^\s*SDFH\w+\s+(\S+)\s*\(", text, re.M))
+    if len(flops) < 100:
+        raise RuntimeError(f"{source} has only {len(flops)} scan flops")
+    start = flops[99].end()
+    connection = re.compile(r"\.SI\(([^()]*)\)").search(text, start)
+    if connection is None:
+        raise RuntimeError(f"no SI connection after {flops[99].group(1)}")
+    text = text[:connection.start()] + ".SI(1'b0)" + text[connection.end():]
+    with open(target, "w") as stream:
+        stream.write(text)
+    print(f"tied SI of {flops[99].group(1)} low in {target}")
+
+
+def slow_nets(source, target, pattern, factor):
+    """Scale the resistance of every net whose name matches the pattern."""
+    matcher = re.compile(pattern)
+    scaled = 0
+    inside = False
+    section = None
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("*D_NET"):
+                inside = bool(matcher.search(line.split()[1]))
+                scaled += inside
+                section = None
+            elif line.startswith("*END"):
+                inside = False
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*CAP") or line.startswith("*CONN"):
+                section = None
+            elif inside and section == "res":
+                words = line.split()
+                if len(words) == 4:
+                    words[3] = f"{float(words[3]) * factor:g}"
+                    line = " ".join(words) + "\n"
+            writer.write(line)
+    if scaled == 0:
+        raise RuntimeError(f"no net in {source} matches {pattern}")
+    print(f"scaled the resistance of {scaled} nets by {factor} in {target}")
+
+
+def open_fifo_reset(source, target):
+    """Copy the RTL with the output FIFO's reset tied off."""
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    path = os.path.join(target, "top", "ewu_top.v")
+    with open(path) as stream:
+        text = stream.read()
+    match = re.search(r"ewu_out_fifo\s+u_out_fifo\s*\((.*?)\);", text, re.S)
+    if match is None:
+        raise RuntimeError(f"no u_out_fifo in {path}")
+    body, count = re.subn(r"(\.rst_n\s*)\(\s*core_rst_sync_n\s*\)", r"\1(1'b1)", match.group(1))
+    if count != 1:
+        raise RuntimeError(f"u_out_fifo in {path} has no reset connection to tie off")
+    text = text[:match.start(1)] + body + text[match.end(1):]
+    with open(path, "w") as stream:
+        stream.write(text)
+    print(f"tied the reset of u_out_fifo high in {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("cut-chain")
+    command.add_argument("source")
+    command.add_argument("target")
+    command = commands.add_parser("slow-nets")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("pattern")
+    command.add_argument("factor", type=float)
+    command = commands.add_parser("open-fifo-reset")
+    command.add_argument("source")
+    command.add_argument("target")
+    arguments = parser.parse_args()
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.target)), exist_ok=True)
+    if arguments.command == "cut-chain":
+        cut_chain(arguments.source, arguments.target)
+    elif arguments.command == "slow-nets":
+        slow_nets(arguments.source, arguments.target, arguments.pattern, arguments.factor)
+    else:
+        open_fifo_reset(arguments.source, arguments.target)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, RuntimeError) as error:
+        print(f"bad input: {error}")
+        sys.exit(1)

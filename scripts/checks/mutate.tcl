@@ -1,0 +1,74 @@
+# Bad databases for the check self-tests
+
+source scripts/checks/common.tcl
+source scripts/checks/scan_trace.tcl
+
+run_check "bad input [setting EWU_MUTATION]" {
+    set level [setting EWU_CHECK_LEVEL]
+    set mutation [setting EWU_MUTATION]
+    set output [setting EWU_CHECK_OUTPUT]
+    source flow/config.tcl
+    source flow/$level/setup.tcl
+    read_db [input_file [setting EWU_CHECK_DB]]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    switch $mutation {
+        pin_south {
+            # move one operand pin from the north edge to the south edge
+            set bpin [lindex [[$block findBTerm "north_op_in\[5\]"] getBPins] 0]
+            set box [$bpin getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            place_pin -pin_name "north_op_in\[5\]" -layer $ewu::pin_layer -location [list $x 0] \
+                -pin_size [list $ewu::pin_width $ewu::pin_length] -force_to_die_boundary
+            say "moved north_op_in\[5\] to the south edge"
+        }
+        tile_mirrored {
+            set tile [$block findInst u_tile_c1_r3]
+            $tile setPlacementStatus PLACED
+            $tile setOrient MX
+            $tile setPlacementStatus FIRM
+            say "mirrored u_tile_c1_r3"
+        }
+        chain_cut {
+            # open the scan input of the 300th cell of chain 2
+            set chain [lindex [scan::level_chains $level] 2]
+            set inst [lindex [dict get $chain elements] 299]
+            [$inst findITerm SI] disconnect
+            say "opened SI of [$inst getName]"
+        }
+        slvt {
+            # swap a third of the logic cells to their SLVT twins
+            set swapped 0
+            set count 0
+            foreach inst [$block getInsts] {
+                set name [[$inst getMaster] getName]
+                if {![string match *_ASAP7_75t_L $name] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+                    continue
+                }
+                incr count
+                if {$count % 3} {
+                    continue
+                }
+                set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+                if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+                    incr swapped
+                }
+            }
+            say "swapped $swapped cells to SLVT"
+        }
+        wide {
+            # widen the die by a fifth, leaving the rows as they are
+            set die [$block getDieArea]
+            $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + round(1.2 * [$die dx])}] [$die yMax]]
+            say "widened the die to [expr {[[$block getDieArea] dx] / double($dbu)}] um"
+        }
+        default {
+            error "unknown mutation $mutation"
+        }
+    }
+
+    file mkdir [file dirname $output]
+    write_db $output
+    say "wrote $output"
+} written
