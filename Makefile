@@ -113,7 +113,7 @@ ci-flow: $(TILE)/place.odb
 	env EWU_LEVEL=ewu_tile EWU_STAGE=place $(OPENROAD) flow/check.tcl
 
 # constraints and taps of every level before routing
-early: $(TILE)/place.odb
+early: $(TILE)/place.odb $(TOP)/synth.v $(TILE_VIEWS)
 	$(SIGNOFF) signoff/ewu_tile.toml --early $(TILE)/place.odb
 	$(SIGNOFF) signoff/ewu_top.toml --early $(if $(wildcard $(TOP)/place.odb),$(TOP)/place.odb,$(TOP)/synth.v)
 
