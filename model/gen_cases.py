@@ -357,6 +357,37 @@ FMA_CORNERS = (
     (m.MODE_AXPY, m.FMT_E5M2, m.FMT_E4M3, m.OUT_E4M3, m.FP32_MAX, ((5, 127, 0.75 * 2.0 ** -14, -0.0),)),
 )
 
+# Further corners, each reaching one node deep in the FMA datapath. Same layout as above.
+FMA_NODE_CORNERS = (
+    # Booth digits -2 and +2 in row 8
+    # Only a decoded subnormal puts bits of the multiplier into fraction bits 17 to 15, and
+    # only a saturated operand or alpha gives the odd multiplicand whose lowest bit the
+    # doubled row must keep. The last job sums exactly to an E4M3 tie that rounds up.
+    (m.MODE_MUL, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, ALPHA_ONE, ((0xFE, 0, 448.0, 2.0 ** -5),)),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M3, 0x4B7FFFFF, ((0, 0, 2.0 ** -5, 0.0), (0, 0, 2.0 ** -5, -0.0))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, 0x4ECAAAA7, ((0, 3, 1.5 * 2.0 ** -6, 1.375),)),
+
+    # leading one at window bit 33, anticipated one bit high
+    # Alpha exceeds -B by 400 units of its last place, so 15 bits cancel.
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E4M3, 0x3F800190, ((127, 127, 1.0, -1.0), (135, 135, 1.0, -1.0))),
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x3FC00190, ((127, 127, 1.0, -1.5),)),
+
+    # leading one at window bit 13, or at bit 11 anticipated one bit high
+    # Alpha times the smallest E5M2 subnormal exceeds -B by 32 or 12 units of alpha's last place.
+    (m.MODE_AXPY, m.FMT_E5M2, m.FMT_E4M3, m.OUT_E4M3, 0x5D800020, ((0, 44, 2.0 ** -16, -1.0),)),
+    (m.MODE_AXPY, m.FMT_E5M2, m.FMT_E4M3, m.OUT_E2M1, 0x5D80000C, ((0, 44, 2.0 ** -16, -1.0),)),
+
+    # round bit at window bit 7 of the incremented sum
+    # A small -B leaves window bit 7 as the round bit, with a sticky bit below it, and
+    # the rounded result one unit above an E2M1 tie.
+    (m.MODE_AXPY, m.FMT_E5M2, m.FMT_E4M3, m.OUT_E2M1, 0x57200001, ((0, 6, 2.0 ** -16, -1.0), (0, 6, 2.0 ** -16, -1.5))),
+
+    # single sticky bit at window bit 28, under an addend-led sum
+    # A subnormal alpha puts the product's leading bit 24 places under that of B, so the
+    # product's lower bit is the only sticky bit and lifts the result off an E2M1 tie.
+    (m.MODE_AXPY, m.FMT_E4M3, m.FMT_E4M3, m.OUT_E2M1, 0x00000048, ((127, 8, 1.0, 1.25), (120, 1, 1.0, 1.25))),
+)
+
 
 def special_set():
     rng = random.Random(0x5CA1E)
@@ -428,7 +459,7 @@ def special_set():
     cases.add_job(m.make_config(m.MODE_MUL, fmt, fmt, m.OUT_E4M3), 0xFFC00001, [cancel[2]])
 
     # Put each FMA corner in every lane of the array
-    for mode, fmt_a, fmt_b, out_fmt, alpha, blocks in FMA_CORNERS:
+    for mode, fmt_a, fmt_b, out_fmt, alpha, blocks in FMA_CORNERS + FMA_NODE_CORNERS:
         pairs = [corner_block(fmt_a, fmt_b, *block) for block in blocks]
         cases.add_job(m.make_config(mode, fmt_a, fmt_b, out_fmt), alpha, pairs)
     return cases
