@@ -1,6 +1,6 @@
-===================================
+====================================
 tile_r1: first full pass of the tile
-===================================
+====================================
 
 The tile was synthesized, placed, clock-treed, routed and streamed to GDS
 with the flow of commit 348e757 (the placement figures were repeated after
