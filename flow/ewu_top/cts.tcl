@@ -19,7 +19,35 @@ set buffer_master [[ord::get_db] findMaster $ewu::htree_buffer]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Add a fixed clock buffer at a place in um, fed from a net, and move the given loads onto its output.
+# Compare the strip's mean clock arrival with row 0's registers at each corner. Row 0 counts from its
+# clock pins plus the midpoint of the tile view's clock tree paths, since the tile is a block here.
+proc report_strip {stage} {
+    set summary [open build/$ewu::level/reports/$stage.summary a]
+    foreach corner $ewu::corners {
+        set stream [open [string map [list CORNER $corner] [lindex $ewu::block_views 0]]]
+        set view [read $stream]
+        close $stream
+        set inside 0.0
+        foreach type {min max} {
+            regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $type] $view -> value
+            set inside [expr {$inside + $value / 2}]
+        }
+        set strip [mean_clock_arrival core_clk $corner]
+        set arrivals {}
+        foreach pin [get_pins {u_tile_c*_r0/core_clk}] {
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            lappend arrivals [sta::time_sta_ui [dict get $times core_clk $corner]]
+        }
+        set row0 [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+        set line [format "%s %s strip_mean %.1f row0_mean %.1f strip_minus_row0 %.1f" \
+            $stage $corner $strip $row0 [expr {$strip - $row0}]]
+        puts $summary $line
+        ewu::say $line
+    }
+    close $summary
+}
+
+# Add a clock buffer at a place in um, fed from a net, and move the given loads onto its output.
 proc clock_buffer {name x y input loads} {
     global block dbu buffer_master site_width row_height
     set inst [odb::dbInst_create $block $buffer_master $name]
@@ -34,21 +62,27 @@ proc clock_buffer {name x y input loads} {
     set left [expr {$site_width * round(($x * $dbu - [$buffer_master getWidth] / 2.0) / $site_width)}]
     set bottom [expr {$row_height * round(($y * $dbu - $row_height / 2.0) / $row_height)}]
     $inst setLocation [expr {int($left)}] [expr {int($bottom)}]
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus PLACED
     return $inst
 }
 
-# the tile clock pins and the rest of the core clock's loads
+# take the tile clock pins off the clock net
 set root [[$block findBTerm core_clk] getNet]
 set tile_pins {}
-set strip_pins {}
 foreach iterm [$root getITerms] {
     if {[regexp {^u_tile_c(\d+)_r(\d+)$} [[$iterm getInst] getName] -> column row]} {
         dict set tile_pins $row $column $iterm
-    } else {
-        lappend strip_pins $iterm
+        $iterm disconnect
     }
 }
+
+# Build the strip's trees from the clock ports through every clock gate, as the tile builds its own.
+# This runs before the H-tree exists, so that the tree builder balances the gated branches and never
+# buffers the trunk again. The output FIFO spreads down the east channels past the tiles, so the
+# builder may place buffers over them for legalization to move, and its wider clusters save a level.
+clock_tree_synthesis -root_buf $ewu::cts_root -buf_list $ewu::cts_buffers -sink_clustering_enable \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60 -no_obstruction_aware
+set strip_roots [$root getITerms]
 
 # Tile rows sit one pitch apart below the strip, and every leaf sits where the column channel
 # crosses the row channel above its row, so that both tiles of a row are the same distance away.
@@ -60,17 +94,13 @@ set pitch_y [expr {([$first yMin] - [$lower yMin]) / double($dbu)}]
 set channel_y [expr {([$first yMin] - [$lower yMax]) / double($dbu)}]
 set row0_y [expr {[$first yMax] / double($dbu) + $channel_y / 2}]
 
-# Build from the leaves up. Row 0's leaf also feeds the strip's tap, which the tree builder extends to the strip's registers.
+# build from the leaves up
 set rows $ewu::tile_rows
-set tap [clock_buffer clock_strip_tap $middle_x [expr {$row0_y + $channel_y / 4}] $root $strip_pins]
 set level {}
 for {set row 0} {$row < $rows} {incr row} {
-    set loads [list [dict get $tile_pins $row 0] [dict get $tile_pins $row 1]]
-    if {$row == 0} {
-        lappend loads [$tap findITerm A]
-    }
     set y [expr {$row0_y - $row * $pitch_y}]
-    lappend level [list $y [clock_buffer clock_leaf_r$row $middle_x $y $root $loads]]
+    set leaf [clock_buffer clock_leaf_r$row $middle_x $y $root [dict values [dict get $tile_pins $row]]]
+    lappend level [list $y [$leaf findITerm A]]
 }
 
 # join pairs upward until one root is left
@@ -79,47 +109,101 @@ while {[llength $level] > 1} {
     set upper {}
     foreach {a b} $level {
         set y [expr {([lindex $a 0] + [lindex $b 0]) / 2}]
-        set loads [list [[lindex $a 1] findITerm A] [[lindex $b 1] findITerm A]]
-        lappend upper [list $y [clock_buffer clock_h${depth}_[llength $upper] $middle_x $y $root $loads]]
+        set inst [clock_buffer clock_h${depth}_[llength $upper] $middle_x $y $root [list [lindex $a 1] [lindex $b 1]]]
+        lappend upper [list $y [$inst findITerm A]]
     }
     set level $upper
     incr depth
 }
 
-# trunk from the pin down the column channel, one repeater a trunk step
+# Run the trunk from the pin down the column channel. Its first repeater sits right below the pin,
+# because the port's weak driver would otherwise take a whole trunk step of wire.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set pin_y [expr {[$pin_box yMin] / double($dbu)}]
+set top_y [expr {[$pin_box yMin] / double($dbu) - $channel_y / 2}]
 lassign [lindex $level 0] root_y load
-set steps [expr {int(ceil(($pin_y - $root_y) / $ewu::htree_step)) - 1}]
+set steps [expr {max(1, round(($top_y - $root_y) / $ewu::htree_step))}]
 for {set step 1} {$step <= $steps} {incr step} {
-    set y [expr {$root_y + $step * ($pin_y - $root_y) / ($steps + 1)}]
-    set load [clock_buffer clock_trunk_$step $middle_x $y $root [list [$load findITerm A]]]
+    set y [expr {$root_y + $step * ($top_y - $root_y) / $steps}]
+    set load [[clock_buffer clock_trunk_$step $middle_x $y $root [list $load]] findITerm A]
 }
+
 ewu::say "H-tree: $rows leaves, $depth levels above them, $steps trunk repeaters"
 
-# Keep the tree's buffers and nets from the tree builder and the repairs, but for the tap's net, where the strip's tree grows.
+# The strip's tree, with its wide clock gate branches, takes about 90 ps longer than the tile's own,
+# so the strip is tapped one level higher than row 0's leaf. Its tap is a twin of the node that feeds
+# rows 0 to 3, beside it on the same net, and the strip then lines up with row 0 at both corners.
+set twin [$block findInst clock_h1_0]
+set twin_y [expr {[lindex [$twin getLocation] 1] / double($dbu) + $row_height / double($dbu) * 4.5}]
+clock_buffer clock_strip_tap $middle_x $twin_y [[$twin findITerm A] getNet] $strip_roots
+
+# keep the H-tree from the repairs
 set tree [get_cells clock_*]
 set_dont_touch $tree
-foreach inst $tree {
-    if {[get_name $inst] ne "clock_strip_tap"} {
-        set_dont_touch [get_nets -of_objects [get_pins [get_name $inst]/Y]]
-    }
-}
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $tree -filter "direction == output"]]
 
-# The strip's own trees grow from the tap, behind every clock gate and from the fabric clock's pin.
-# The names go over as one plain string, since the tree builder splits it at spaces and a Tcl list would brace them.
-set clock_roots [list [[[$tap findITerm Y] getNet] getName] [[[$block findBTerm fabric_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend clock_roots [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
-clock_tree_synthesis -clk_nets [join $clock_roots] -root_buf $ewu::cts_root -buf_list $ewu::cts_buffers \
-    -sink_clustering_enable
+# Repair long clock wires and legalize. Some H-tree buffers land on tap cells, so they move with the
+# rest by a few sites and are fixed only then.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Pull the strip's outliers in toward its mean, on the slow corner's arrivals. The tree builder leaves
+# a few registers on upper branches, which get buffers ahead of their clock pins, and a late leaf
+# buffer moves up one level of its own branch, never past a clock gate.
+set leaves {}
+set times {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell eq $ewu::block_cell || [string match ICG* $cell]} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend leaves [get_full_name $driver] [list $pin $arrival]
+    lappend times $arrival
+}
+set strip_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set trimmed 0
+dict for {driver entries} $leaves {
+    foreach entry $entries {
+        lassign $entry pin arrival
+        for {set count 0} {$arrival < $strip_mean - 40 && $count < 6} {incr count} {
+            insert_buffer -buffer_cell $ewu::buffer_cell -load_pins $pin -buffer_name strip_trim_[incr trimmed]
+            estimate_parasitics -placement
+            set arrival [get_property $pin arrival_max_rise]
+        }
+    }
+}
+set raised 0
+dict for {driver entries} $leaves {
+    set late 0.0
+    foreach entry $entries {
+        set late [expr {max($late, [lindex $entry 1])}]
+    }
+    set leaf [sta::sta_to_db_inst [[get_pins $driver] instance]]
+    if {$late < $strip_mean + 15 || ![string match BUF* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        continue
+    }
+    set upper [[[$parent getInst] findITerm A] getNet]
+    if {[string match clock_* [$upper getName]]} {
+        continue
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $upper
+    incr raised
+}
+estimate_parasitics -placement
+ewu::say [format "strip mean %.1f ps: %d trim buffers, %d leaf buffers raised a level" $strip_mean $trimmed $raised]
 
 # Read the constraints again with the tree built, so that the port budgets count from its mean arrival.
 set ::clock_tree_built 1
@@ -128,6 +212,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 ewu::report_stage cts_tree
 ewu::report_clock cts_tree
+report_strip cts_tree
 
 # repair setup, where SLVT may serve, then hold with LVT buffers
 unset_dont_use $slvt_cells
@@ -148,4 +233,5 @@ global_connect
 estimate_parasitics -placement
 ewu::report_stage cts
 ewu::report_clock cts
+report_strip cts
 ewu::save_stage cts
