@@ -13,6 +13,7 @@ read_sdc $ewu::func_sdc
 set_propagated_clock [all_clocks]
 
 # write the layout before extraction, which drops the router's patches
+ewu::save_stage final
 write_def $out/final.def
 write_verilog -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $out/final.v
 write_verilog -include_pwr_gnd -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $out/final_pg.v
@@ -28,7 +29,6 @@ ewu::report_stage final
 ewu::report_clock final
 write_sdc -no_timestamp $out/final.sdc
 
-ewu::save_stage final
 
 # stream out with the cells' own layouts
 ewu::say "writing $out/final.gds"
