@@ -25,6 +25,7 @@ module ewu_out_fifo (
 
     wire [265*RING+264:0] ring_or;
     wire [264:0]          ring_out;
+    wire                  head_clk;
 
     // decide head moves
     // Keep m_axis_tready to these lines and the read slot, so that the port can sit beside the head register.
@@ -83,12 +84,17 @@ module ewu_out_fifo (
     end
 
     // load the head register
-    // The head uses a load enable rather than a clock gate, because m_axis_tready arrives late and a gate's
-    // enable would be due before the early clock of its deep branch.
-    always @(posedge clk) begin
-        if (head_take & ring_any)
+    ewu_clock_gate u_gate_head (
+        .clk_in      (clk),
+        .enable      (head_take),
+        .test_enable (scan_en),
+        .clk_out     (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        if (ring_any)
             head_beat <= ring_out;
-        else if (head_take)
+        else
             head_beat <= {write_last, write_data};
     end
 
