@@ -5,7 +5,7 @@ CHECK_OPENROAD := openroad -no_splash -exit -threads 4
 CHECK_STA := sta -no_splash -exit -threads 4
 CHECK_EXPECT := scripts/checks/expect_fail.sh
 
-# latest database of a level, and the latest with a clock tree
+# find the latest databases
 check_latest = $(firstword $(foreach stage,final route cts place,$(if $(wildcard build/$(1)/$(stage).odb),$(stage))))
 check_tree = $(filter final route cts,$(1))
 
@@ -16,7 +16,7 @@ CHECK_TOP_DB ?= build/ewu_top/$(CHECK_TOP_STAGE).odb
 CHECK_FLOORPLAN_TILE_DB ?= build/ewu_tile/place.odb
 CHECK_FLOORPLAN_TOP_DB ?= build/ewu_top/place.odb
 
-# Flat runs read the final netlists and the extracted parasitics, and before that the ones exported from the latest stage.
+# Flat runs read the final netlists and extracted parasitics, or else an estimate exported from the latest stage.
 check_export_base = $(CHECKS)/export/$(1)_$(2)
 check_netlist = $(if $(filter final,$(2)),build/$(1)/final.v,$(call check_export_base,$(1),$(2)).v)
 check_spef = $(if $(filter final,$(2)),build/$(1)/final.spef,$(call check_export_base,$(1),$(2)).spef)
@@ -29,31 +29,36 @@ CHECK_FLAT = EWU_CHECK_TILE_NETLIST=$(call check_netlist,ewu_tile,$(CHECK_TILE_S
     EWU_CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) EWU_CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
     EWU_CHECK_SOURCE="$(CHECK_SOURCE)"
 
-# write one level's netlist, estimated parasitics and chain list: $(call check_export,LEVEL,STAGE,DATABASE)
+# export a level: $(call check_export,LEVEL,STAGE,DATABASE)
 check_export = env EWU_CHECK_LEVEL=$(1) EWU_CHECK_STAGE=$(2) EWU_CHECK_DB=$(3) \
     EWU_CHECK_OUTPUT=$(call check_export_base,$(1),$(2)) $(CHECK_OPENROAD) scripts/checks/export.tcl \
-    | grep -E '^(export|  )'
+    | grep --line-buffered -E '^(export|  )'
 
-# one floorplan check, with the tool's own messages left out: $(call check_floorplan,LEVEL,DATABASE,PARTS)
+# check a floorplan: $(call check_floorplan,LEVEL,DATABASE,PARTS)
 check_floorplan_run = env EWU_CHECK_LEVEL=$(1) EWU_CHECK_DB=$(2) $(if $(3),EWU_CHECK_NAME=check-utilization EWU_CHECK_PARTS="$(3)") \
     $(CHECK_OPENROAD) scripts/checks/floorplan.tcl
-check_floorplan = $(call check_floorplan_run,$(1),$(2),$(3)) | grep -E '^(check-|  )'
+check_floorplan = $(call check_floorplan_run,$(1),$(2),$(3)) | grep --line-buffered -E '^(check-|  )'
 
-# A flat run needs a clock tree at both levels, so it stops with a FAIL line before one is built.
+# require the tools: $(call check_tools,TARGET,TOOLS)
+check_tools = for tool in $(2); do command -v $$tool >/dev/null || { echo "$(1): FAIL ($$tool is not installed)"; exit 1; }; done
+
+# require clock trees at both levels
 check_need_trees = if [[ -z "$(call check_tree,$(CHECK_TILE_STAGE))" || -z "$(call check_tree,$(CHECK_TOP_STAGE))" ]]; then \
-    echo "$(1): FAIL (needs a clock tree at both levels; latest databases: tile $(or $(CHECK_TILE_STAGE),none), top $(or $(CHECK_TOP_STAGE),none))"; \
+    echo "$(1): FAIL (needs a clock tree at both levels, and the latest databases are the tile's $(or $(CHECK_TILE_STAGE),none) and the top's $(or $(CHECK_TOP_STAGE),none))"; \
     exit 1; fi
 
 .PHONY: check-ci check-floorplan check-utilization check-slvt check-clock check-flat-timing check-scan-shift check-reset-x check-all
 .PHONY: check-floorplan-selftest check-utilization-selftest check-slvt-selftest check-clock-selftest
 .PHONY: check-flat-timing-selftest check-scan-shift-selftest check-reset-x-selftest check-selftest
 
-# floorplan and scan targets of the placed tile, in CI
+# check the placed tile in CI
 check-ci: build/ewu_tile/place.odb
-	$(call check_floorplan,ewu_tile,build/ewu_tile/place.odb)
+	@$(call check_tools,check-ci,openroad)
+	@$(call check_floorplan,ewu_tile,build/ewu_tile/place.odb)
 
-# floorplan and scan targets of the placed tile, and of the top once it is placed
+# check both placed levels
 check-floorplan:
+	@$(call check_tools,check-floorplan,openroad)
 	@status=0; \
 	$(call check_floorplan,ewu_tile,$(CHECK_FLOORPLAN_TILE_DB)) || status=1; \
 	if [[ -f $(CHECK_FLOORPLAN_TOP_DB) ]]; then \
@@ -64,34 +69,39 @@ check-floorplan:
 	exit $$status
 
 check-utilization:
+	@$(call check_tools,check-utilization,openroad)
 	@$(call check_floorplan,ewu_tile,$(CHECK_TILE_DB),outline)
 
 check-slvt:
+	@$(call check_tools,check-slvt,openroad)
 	@env EWU_CHECK_TILE_DB=$(CHECK_TILE_DB) EWU_CHECK_TOP_DB=$(CHECK_TOP_DB) \
-	    $(CHECK_OPENROAD) scripts/checks/slvt.tcl | grep -E '^(check-|  )'
+	    $(CHECK_OPENROAD) scripts/checks/slvt.tcl | grep --line-buffered -E '^(check-|  )'
 
 check-clock:
+	@$(call check_tools,check-clock,openroad sta)
 	@$(call check_need_trees,check-clock)
 	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
 	@$(call check_export,ewu_top,$(CHECK_TOP_STAGE),$(CHECK_TOP_DB))
 	@mkdir -p $(CHECKS)/clock
 	@status=0; for corner in ss ff; do \
 	    env $(CHECK_FLAT) EWU_CHECK_CORNER=$$corner EWU_CHECK_REPORT=$(CHECKS)/clock/$$corner.txt \
-	        $(CHECK_STA) scripts/checks/clock.tcl | grep -E '^(check-|  )' || status=1; \
+	        $(CHECK_STA) scripts/checks/clock.tcl | grep --line-buffered -E '^(check-|  )' || status=1; \
 	done; exit $$status
 
 check-flat-timing:
+	@$(call check_tools,check-flat-timing,openroad sta)
 	@$(call check_need_trees,check-flat-timing)
 	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
 	@$(call check_export,ewu_top,$(CHECK_TOP_STAGE),$(CHECK_TOP_DB))
 	@mkdir -p $(CHECKS)/flat_timing
 	@status=0; for corner in ss ff; do \
 	    env $(CHECK_FLAT) EWU_CHECK_CORNER=$$corner EWU_CHECK_REPORT=$(CHECKS)/flat_timing/$$corner.rpt \
-	        $(CHECK_STA) scripts/checks/flat_timing.tcl | grep -E '^(check-|  )' || status=1; \
+	        $(CHECK_STA) scripts/checks/flat_timing.tcl | grep --line-buffered -E '^(check-|  )' || status=1; \
 	done; exit $$status
 
-# the tile's chains first, then the top's eleven through the flat netlist
+# shift the tile, then the flat top
 check-scan-shift:
+	@$(call check_tools,check-scan-shift,openroad iverilog vvp python3)
 	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
 	@python3 scripts/checks/scan_shift.py --level ewu_tile --netlist $(call check_export_base,ewu_tile,$(CHECK_TILE_STAGE)).v \
 	    --chains $(call check_export_base,ewu_tile,$(CHECK_TILE_STAGE)).chains --work $(CHECKS)/scan_shift/ewu_tile
@@ -102,9 +112,10 @@ check-scan-shift:
 	    --tile-chains $(call check_export_base,ewu_tile,$(CHECK_TILE_STAGE)).chains --work $(CHECKS)/scan_shift/ewu_top
 
 check-reset-x:
+	@$(call check_tools,check-reset-x,iverilog vvp python3)
 	@python3 scripts/checks/reset_x.py --work $(CHECKS)/reset_x
 
-# Every check of the latest databases runs, and the first failure does not hide the others.
+# Every check runs, so that the first failure does not hide the others.
 CHECK_ALL := check-slvt check-clock check-flat-timing check-scan-shift check-reset-x check-utilization
 check-all:
 	@failed=""; \
@@ -114,37 +125,37 @@ check-all:
 	if [[ -n "$$failed" ]]; then echo "check-all: FAIL ($${failed# })"; exit 1; fi; \
 	echo "check-all: PASS"
 
-# self-tests: each check must fail on a bad input built from the current one
+# self-tests on bad inputs
 SELFTEST := $(CHECKS)/selftest
 
 check-floorplan-selftest:
 	@env EWU_CHECK_LEVEL=ewu_tile EWU_MUTATION=pin_south EWU_CHECK_DB=$(CHECK_FLOORPLAN_TILE_DB) \
-	    EWU_CHECK_OUTPUT=$(SELFTEST)/floorplan/tile_pin_south.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep -E '^(bad|  )'
+	    EWU_CHECK_OUTPUT=$(SELFTEST)/floorplan/tile_pin_south.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep --line-buffered -E '^(bad|  )'
 	@$(CHECK_EXPECT) 'north_op_in\[5\] is on the south edge' $(SELFTEST)/floorplan/tile_pin_south.log -- \
 	    $(call check_floorplan_run,ewu_tile,$(SELFTEST)/floorplan/tile_pin_south.odb)
 	@env EWU_CHECK_LEVEL=ewu_tile EWU_MUTATION=chain_cut EWU_CHECK_DB=$(CHECK_FLOORPLAN_TILE_DB) \
-	    EWU_CHECK_OUTPUT=$(SELFTEST)/floorplan/tile_chain_cut.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep -E '^(bad|  )'
+	    EWU_CHECK_OUTPUT=$(SELFTEST)/floorplan/tile_chain_cut.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep --line-buffered -E '^(bad|  )'
 	@$(CHECK_EXPECT) 'chain 2 .* is cut' $(SELFTEST)/floorplan/tile_chain_cut.log -- \
 	    $(call check_floorplan_run,ewu_tile,$(SELFTEST)/floorplan/tile_chain_cut.odb)
 	@env EWU_CHECK_LEVEL=ewu_top EWU_MUTATION=tile_mirrored EWU_CHECK_DB=$(CHECK_FLOORPLAN_TOP_DB) \
-	    EWU_CHECK_OUTPUT=$(SELFTEST)/floorplan/top_tile_mirrored.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep -E '^(bad|  )'
+	    EWU_CHECK_OUTPUT=$(SELFTEST)/floorplan/top_tile_mirrored.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep --line-buffered -E '^(bad|  )'
 	@$(CHECK_EXPECT) 'u_tile_c1_r3 is placed MX' $(SELFTEST)/floorplan/top_tile_mirrored.log -- \
 	    $(call check_floorplan_run,ewu_top,$(SELFTEST)/floorplan/top_tile_mirrored.odb)
 
 check-utilization-selftest:
 	@env EWU_CHECK_LEVEL=ewu_tile EWU_MUTATION=wide EWU_CHECK_DB=$(CHECK_TILE_DB) \
-	    EWU_CHECK_OUTPUT=$(SELFTEST)/utilization/tile_wide.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep -E '^(bad|  )'
+	    EWU_CHECK_OUTPUT=$(SELFTEST)/utilization/tile_wide.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep --line-buffered -E '^(bad|  )'
 	@$(CHECK_EXPECT) 'not about 3:2' $(SELFTEST)/utilization/tile_wide.log -- \
 	    $(call check_floorplan_run,ewu_tile,$(SELFTEST)/utilization/tile_wide.odb,outline)
 
 check-slvt-selftest:
 	@env EWU_CHECK_LEVEL=ewu_tile EWU_MUTATION=slvt EWU_CHECK_DB=$(CHECK_TILE_DB) \
-	    EWU_CHECK_OUTPUT=$(SELFTEST)/slvt/tile_slvt.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep -E '^(bad|  )'
+	    EWU_CHECK_OUTPUT=$(SELFTEST)/slvt/tile_slvt.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep --line-buffered -E '^(bad|  )'
 	@$(CHECK_EXPECT) 'ewu_tile has .* SLVT cells, over 28%' $(SELFTEST)/slvt/tile_slvt.log -- \
 	    env EWU_CHECK_TILE_DB=$(SELFTEST)/slvt/tile_slvt.odb EWU_CHECK_TOP_DB=$(CHECK_TOP_DB) \
 	    $(CHECK_OPENROAD) scripts/checks/slvt.tcl
 
-# The fabric clock passes on a good layout, so a slow fabric clock tree is the planted fault.
+# The fabric clock passes on a good layout, so its tree is slowed for the bad input.
 check-clock-selftest:
 	@$(call check_need_trees,check-clock-selftest)
 	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
@@ -155,7 +166,7 @@ check-clock-selftest:
 	    env $(CHECK_FLAT) EWU_CHECK_TOP_SPEF=$(SELFTEST)/clock/top_slow_fabric_clk.spef EWU_CHECK_CORNER=ss \
 	    EWU_CHECK_REPORT=$(SELFTEST)/clock/ss.txt $(CHECK_STA) scripts/checks/clock.tcl
 
-# The chain hop is slowed inside the tile, between the chain register and its output port buffer.
+# slow the chain hop inside the tile
 check-flat-timing-selftest:
 	@$(call check_need_trees,check-flat-timing-selftest)
 	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))

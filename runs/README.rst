@@ -55,6 +55,15 @@ each run is in the file named in the first column.
      - not run
      - not run
      - 2200 own
+   * - `top_r2 <top_r2.rst>`_
+     - ewu_top
+     - clock tree, repaired
+     - -107.7
+     - -197.6
+     - +10.8 (SS), -0.5
+     - not run
+     - not run
+     - 2200 own
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_.

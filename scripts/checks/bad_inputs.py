@@ -27,22 +27,31 @@ def cut_chain(source, target):
 def slow_nets(source, target, pattern, factor):
     """Scale the resistance of every net whose name matches the pattern."""
     matcher = re.compile(pattern)
+    names = {}
     scaled = 0
     inside = False
     section = None
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
-            if line.startswith("*D_NET"):
-                inside = bool(matcher.search(line.split()[1]))
-                scaled += inside
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+            elif section == "names" and line.startswith("*") and not line.startswith("*PORTS"):
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+            if line.startswith("*PORTS") or line.startswith("*D_NET"):
                 section = None
+            if line.startswith("*D_NET"):
+                name = line.split()[1]
+                inside = bool(matcher.search(names.get(name, name)))
+                scaled += inside
             elif line.startswith("*END"):
                 inside = False
             elif line.startswith("*RES"):
-                section = "res"
+                section = "resistances"
             elif line.startswith("*CAP") or line.startswith("*CONN"):
                 section = None
-            elif inside and section == "res":
+            elif inside and section == "resistances":
                 words = line.split()
                 if len(words) == 4:
                     words[3] = f"{float(words[3]) * factor:g}"
@@ -50,7 +59,7 @@ def slow_nets(source, target, pattern, factor):
             writer.write(line)
     if scaled == 0:
         raise RuntimeError(f"no net in {source} matches {pattern}")
-    print(f"scaled the resistance of {scaled} nets by {factor} in {target}")
+    print(f"scaled the resistance of {scaled} nets by {factor:g} in {target}")
 
 
 def open_fifo_reset(source, target):

@@ -3,22 +3,22 @@
 source scripts/checks/common.tcl
 source scripts/checks/flat_design.tcl
 
-run_check "check-clock [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOURCE])" {
+run_check "check-clock [optional EWU_CHECK_CORNER] ([optional EWU_CHECK_SOURCE])" {
     set corner [setting EWU_CHECK_CORNER]
     set report [setting EWU_CHECK_REPORT]
 
-    # the specification's limits, over the tiles and the top together
+    # set the specification's limits
     set insertion_limit 595.0
     set skew_limit 100.0
-    # The strip and row 0 boundary was budgeted with 40 ps of skew, and its hold margin rests on it,
-    # so the mean arrivals of the strip and of row 0 are held to that budget instead of the 100 ps.
+    # The strip and row 0 boundary was budgeted with 40 ps of skew, and its hold margin rests on that,
+    # so the two mean arrivals are held to 40 ps and not to the 100 ps of the whole array.
     set boundary_limit 40.0
 
     load_flat_design $corner
     read_sdc [input_file constraints/ewu_top.func.sdc]
     set_propagated_clock [all_clocks]
 
-    # Insertion and skew are nominal figures, so the on-chip variation derates are taken out.
+    # Insertion and skew are nominal figures, so the derates come out.
     unset_timing_derate
 
     say "measuring the clock arrival at every register"
@@ -69,7 +69,7 @@ run_check "check-clock [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOURCE])" 
         }
     }
 
-    # mean arrival of each level's registers on the core clock
+    # average each level
     set sums {}
     foreach entry [dict get $arrivals core_clk] {
         lassign $entry level arrival
@@ -93,7 +93,7 @@ run_check "check-clock [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOURCE])" 
         puts $stream $line
     }
 
-    # strip against row 0
+    # compare the strip with row 0
     if {![dict exists $means top]} {
         error "found no strip registers on core_clk"
     }

@@ -13,7 +13,7 @@ proc fail {text} {
     flush stdout
 }
 
-# A missing input stops the check, so that it can never pass without it.
+# stop on a missing input
 proc input_file {path} {
     if {$path eq "" || ![file exists $path]} {
         error "missing input [expr {$path eq "" ? "(no path given)" : $path}]"
@@ -28,7 +28,11 @@ proc setting {name} {
     return $::env($name)
 }
 
-# Run the body at global level and end with one PASS or FAIL line and the exit status.
+proc optional {name} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+# run a check and end with PASS or FAIL
 proc run_check {name body {passed PASS}} {
     puts "$name: started"
     flush stdout
@@ -48,7 +52,7 @@ proc run_check {name body {passed PASS}} {
     exit 0
 }
 
-# Print at most a few lines of one kind, then how many more there were.
+# report a few of many
 proc fail_some {kind items {shown 5}} {
     foreach item [lrange $items 0 [expr {$shown - 1}]] {
         fail "$kind: $item"

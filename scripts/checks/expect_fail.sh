@@ -2,13 +2,13 @@
 # Self-test of a check on a bad input
 set -uo pipefail
 
-# read the pattern that the failure must show, the log, and after -- the check's command
+# read the pattern, the log and the command
 pattern=$1
 log=$2
 shift 3
 mkdir -p "$(dirname "$log")"
 
-# The check runs as usual, and only a failure for the planted fault counts.
+# Only a failure that names the planted fault counts.
 echo "selftest: running $* (log $log)"
 "$@" 2>&1 | tee "$log" | grep --line-buffered -E '^(check-|  |bad input)'
 status=${PIPESTATUS[0]}

@@ -3,7 +3,7 @@
 source scripts/checks/common.tcl
 source scripts/checks/scan_trace.tcl
 
-run_check "export [setting EWU_CHECK_LEVEL] [setting EWU_CHECK_STAGE]" {
+run_check "export [optional EWU_CHECK_LEVEL] [optional EWU_CHECK_STAGE]" {
     set level [setting EWU_CHECK_LEVEL]
     set stage [setting EWU_CHECK_STAGE]
     set output [setting EWU_CHECK_OUTPUT]
@@ -13,7 +13,7 @@ run_check "export [setting EWU_CHECK_LEVEL] [setting EWU_CHECK_STAGE]" {
     set_thread_count 4
     file mkdir [file dirname $output]
 
-    # One corner is enough, since the wire estimate does not depend on it.
+    # read one corner, which the wire estimate does not depend on
     set ewu::corners ss
     ewu::read_timing $ewu::block_views
     set database [expr {[info exists ::env(EWU_CHECK_DB)] ? $::env(EWU_CHECK_DB) : "build/$level/$stage.odb"}]
@@ -23,14 +23,14 @@ run_check "export [setting EWU_CHECK_LEVEL] [setting EWU_CHECK_STAGE]" {
     say "writing $output.v"
     write_verilog -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $output.v
 
-    # Before extraction, the wires are estimated from the placement with the flow's own layer settings.
+    # estimate the wires before extraction
     if {$stage ne "final"} {
         say "estimating the wires of the $stage stage into $output.spef"
         ewu::set_parasitics
         estimate_parasitics -placement -spef_file $output.spef
     }
 
-    # note each chain's length and inversions for the shift simulation
+    # list the chains
     say "tracing the scan chains"
     set stream [open $output.chains w]
     foreach chain [scan::level_chains $level] {

@@ -3,7 +3,7 @@
 source scripts/checks/common.tcl
 source scripts/checks/flat_design.tcl
 
-run_check "check-flat-timing [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOURCE])" {
+run_check "check-flat-timing [optional EWU_CHECK_CORNER] ([optional EWU_CHECK_SOURCE])" {
     set corner [setting EWU_CHECK_CORNER]
     set report [setting EWU_CHECK_REPORT]
     set tiles [load_flat_design $corner]
@@ -14,7 +14,7 @@ run_check "check-flat-timing [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOUR
     read_sdc [input_file constraints/ewu_top.func.sdc]
     set_propagated_clock [all_clocks]
 
-    # registers of each level
+    # group the registers by level
     set registers {}
     foreach inst [all_registers -cells] {
         dict lappend registers [level_of [get_full_name $inst]] $inst
@@ -48,7 +48,7 @@ run_check "check-flat-timing [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOUR
         return "tile to tile"
     }
 
-    # Every path that enters a tile from the top, and every path that leaves a tile, with the worst path to each endpoint.
+    # find the worst path to each endpoint across a boundary
     set worst {}
     foreach delay {max min} {
         set check [expr {$delay eq "max" ? "setup" : "hold"}]
@@ -90,7 +90,7 @@ run_check "check-flat-timing [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOUR
         }
     }
 
-    # every boundary that the floorplan creates must carry paths at both checks
+    # require paths on every boundary
     set expected {}
     foreach tile $tiles {
         regexp {_c(\d+)_r(\d+)$} $tile -> column row
@@ -107,7 +107,7 @@ run_check "check-flat-timing [setting EWU_CHECK_CORNER] ([setting EWU_CHECK_SOUR
         }
     }
 
-    # table of the worst slack of each boundary, and the worst paths
+    # tabulate and report the worst paths
     set stream [open $report w]
     puts $stream "corner $corner, [setting EWU_CHECK_SOURCE]"
     puts $stream [format "%-14s %-14s %-34s %7s %10s %7s %10s" from to boundary paths setup_ps paths hold_ps]

@@ -3,12 +3,12 @@
 source scripts/checks/common.tcl
 source scripts/checks/scan_trace.tcl
 
-set check_name [expr {[info exists ::env(EWU_CHECK_NAME)] ? $::env(EWU_CHECK_NAME) : "check-floorplan"}]
+set check_name [expr {[optional EWU_CHECK_NAME] ne "" ? [optional EWU_CHECK_NAME] : "check-floorplan"}]
 
-run_check "$check_name [setting EWU_CHECK_LEVEL]" {
+run_check "$check_name [optional EWU_CHECK_LEVEL]" {
     set level [setting EWU_CHECK_LEVEL]
     set database [input_file [setting EWU_CHECK_DB]]
-    set parts [expr {[info exists ::env(EWU_CHECK_PARTS)] ? $::env(EWU_CHECK_PARTS) : "outline pins macros keepouts scan layers"}]
+    set parts [expr {[optional EWU_CHECK_PARTS] ne "" ? [optional EWU_CHECK_PARTS] : "outline pins macros keepouts scan layers"}]
     source flow/config.tcl
     source flow/$level/setup.tcl
     set_thread_count 4
@@ -25,7 +25,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
     say [format "die %.3f x %.3f um, core %.3f x %.3f um" $width $height \
         [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 
-    # the specification's outline and utilization of the tile
+    # set the specification's targets
     set aspect_target 1.5
     set aspect_tolerance 0.05
     set utilization_target 0.52
@@ -57,7 +57,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
             }
         }
 
-        # sum the synthesized cells by their masters
+        # sum the synthesized cell area
         set netlist [input_file build/$level/synth.v]
         set stream [open $netlist]
         set synth_area 0.0
@@ -89,7 +89,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
             fail "the flow's tile_utilization $ewu::tile_utilization is off the target"
         }
 
-        # report the utilization as placed now
+        # report the placed utilization
         set placed_area 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
@@ -100,7 +100,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
         say [format "cells as placed now: %.1f um2, %.1f%% of the core" $placed_area [expr {100 * $placed_area / $core_area}]]
     }
 
-    # the edges that a pin touches, with its layer and centre
+    # locate a pin
     proc pin_place {bterm} {
         set die [[ord::get_db_block] getDieArea]
         set bpins [$bterm getBPins]
@@ -188,7 +188,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
             fail "the flow's side_layers are $ewu::side_layers, not M4 and M6"
         }
 
-        # The clock enters at the centre of the north edge, within one M5 track.
+        # check the clock pin within one M5 track of the centre
         set track 0.048
         if {![dict exists $places core_clk]} {
             lappend wrong "core_clk is missing"
@@ -199,7 +199,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
             }
         }
 
-        # Each north pin shares its x with the south pin that it meets in the tile below.
+        # line up north and south pins
         if {$level eq "ewu_tile"} {
             set partners {north_op_in {south_op_out 224} north_bc_in {south_bc_out 75} north_res_out {south_res_in 112}
                 north_max_out {south_max_in 15} north_scan_in {south_scan_out 4} north_scan_ret_out {south_scan_ret_in 4}}
@@ -223,7 +223,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
             say "$pairs north and south pin pairs compared"
         }
 
-        # At the top, every element lies above its own tile column, and the scales sit between the columns.
+        # check the operands above their columns
         if {$level eq "ewu_top"} {
             set spans {}
             for {set column 0} {$column < $ewu::tile_columns} {incr column} {
@@ -297,7 +297,8 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
         if {$count != 16 || [dict size $tiles] != 2} {
             fail "found $count tiles, not sixteen in two columns"
         } else {
-            # re-derive the grid from the flow's settings: tile origins keep to the block grid across and to the rows upward
+            # Derive the grid from the flow's settings as the floorplan does, with origins on the block grid
+            # across and on the rows upward.
             set tile_master [$db findMaster $ewu::block_cell]
             set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
             set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
@@ -333,7 +334,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
             }
             fail_some "off its grid place" $off_grid
 
-            # measure the channels as placed
+            # measure the channels
             if {[dict exists $tiles 0 0] && [dict exists $tiles 1 0]} {
                 set gaps {}
                 for {set row 0} {$row < 8} {incr row} {
@@ -454,7 +455,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
             }
         }
 
-        # every scan flop is on a chain with its scan enable, and every other flop is excused
+        # find flops off the chains
         set missing {}
         set enables {}
         set unscanned {}
@@ -487,7 +488,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
 
     if {"layers" in $parts} {
         say "checking the routing layers"
-        # the specification's layers: tiles up to M6, the top up to M7
+        # set the specification's layers
         set limits {ewu_tile M6 ewu_top M7}
         set limit [dict get $limits $level]
         if {$ewu::top_layer ne $limit} {
@@ -510,7 +511,7 @@ run_check "$check_name [setting EWU_CHECK_LEVEL]" {
         }
         fail_some "pin above $limit" $high
 
-        # At the top, the tile's abstract must keep to the tile's own layers.
+        # check the tile abstract
         if {$level eq "ewu_top"} {
             set tile_limit [dict get $limits ewu_tile]
             set tile_ceiling [[$tech findLayer $tile_limit] getRoutingLevel]

@@ -3,7 +3,7 @@
 source scripts/checks/common.tcl
 source scripts/checks/scan_trace.tcl
 
-run_check "bad input [setting EWU_MUTATION]" {
+run_check "bad input [optional EWU_MUTATION]" {
     set level [setting EWU_CHECK_LEVEL]
     set mutation [setting EWU_MUTATION]
     set output [setting EWU_CHECK_OUTPUT]
@@ -15,7 +15,7 @@ run_check "bad input [setting EWU_MUTATION]" {
 
     switch $mutation {
         pin_south {
-            # move one operand pin from the north edge to the south edge
+            # move an operand pin south
             set bpin [lindex [[$block findBTerm "north_op_in\[5\]"] getBPins] 0]
             set box [$bpin getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -31,14 +31,14 @@ run_check "bad input [setting EWU_MUTATION]" {
             say "mirrored u_tile_c1_r3"
         }
         chain_cut {
-            # open the scan input of the 300th cell of chain 2
+            # open a scan input
             set chain [lindex [scan::level_chains $level] 2]
             set inst [lindex [dict get $chain elements] 299]
             [$inst findITerm SI] disconnect
             say "opened SI of [$inst getName]"
         }
         slvt {
-            # swap a third of the logic cells to their SLVT twins
+            # swap a third to SLVT
             set swapped 0
             set count 0
             foreach inst [$block getInsts] {
@@ -58,7 +58,7 @@ run_check "bad input [setting EWU_MUTATION]" {
             say "swapped $swapped cells to SLVT"
         }
         wide {
-            # widen the die by a fifth, leaving the rows as they are
+            # widen the die
             set die [$block getDieArea]
             $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + round(1.2 * [$die dx])}] [$die yMax]]
             say "widened the die to [expr {[[$block getDieArea] dx] / double($dbu)}] um"

@@ -4,7 +4,7 @@
 
 module reset_x_tb;
 
-    // the specification's minimum reset length, for both resets together
+    // set the specification's reset length
     localparam RESET_NS = 32;
     localparam BLOCKS = 3;
     localparam TIMEOUT_CYCLES = 300;
@@ -85,11 +85,11 @@ module reset_x_tb;
         .scan_out        (scan_out)
     );
 
-    // clocks at 1.0 GHz and 500 MHz
+    // run the clocks
     always #0.5 core_clk = ~core_clk;
     always #1 fabric_clk = ~fabric_clk;
 
-    // control outputs, sampled in the middle of each cycle of either clock once the resets are released
+    // sample the control outputs mid-cycle
     reg         checking = 1'b0;
     reg  [15:0] reported = 16'd0;
     integer     samples = 0;
@@ -137,7 +137,7 @@ module reset_x_tb;
         if (checking)
             inspect;
 
-    // register bank access on fabric_clk, with a bound on every wait
+    // access the register bank
     integer waited;
 
     task axil_write;
@@ -200,7 +200,7 @@ module reset_x_tb;
         end
     endtask
 
-    // operand beats on core_clk, each port on its own
+    // send operand beats
     integer a_sent = 0;
     integer b_sent = 0;
     integer seed = 11;
@@ -239,14 +239,14 @@ module reset_x_tb;
 
     integer polls;
 
-    // output beats, counted as they leave
+    // count output beats
     integer received = 0;
 
     always @(posedge core_clk)
         if (m_axis_tvalid === 1'b1 && m_axis_tready)
             received = received + 1;
 
-    // hold both resets for their minimum length, release them, then run one short job
+    // release both resets, then run one job
     initial begin
         #(RESET_NS);
         core_rst_n = 1'b1;

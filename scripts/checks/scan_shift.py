@@ -12,7 +12,7 @@ import cell_models  # noqa: E402
 BURST = 64
 PERIOD_NS = 10
 
-# Shift mode holds these inputs at 1, and both clocks run together at the shift rate.
+# Both clocks run together at the shift rate.
 HELD_HIGH = {
     "ewu_tile": ["north_bc_in[74]"],
     "ewu_top": ["scan_en", "scan_mode", "core_rst_n", "fabric_rst_n"],
@@ -126,7 +126,7 @@ def find_arrival(sent, seen):
 
 
 def compare(trace, chains, lengths, parities):
-    """Problems found in the trace: every output must repeat its input exactly one chain length later."""
+    """Problems in the trace, where each output must repeat its input exactly one chain length later"""
     order = sorted(chains)
     rows = []
     with open(trace) as stream:
@@ -134,7 +134,7 @@ def compare(trace, chains, lengths, parities):
             words = line.split()
             if len(words) != 3 or len(words[1]) != len(order) or len(words[2]) != len(order):
                 raise RuntimeError(f"cannot read the trace line '{line.strip()}'")
-            # the vectors are written with the highest chain first
+            # put chain 0 first
             rows.append((words[1][::-1], words[2][::-1]))
     problems = []
     for position, index in enumerate(order):
@@ -195,7 +195,7 @@ def run(arguments):
     say(f"writing the cell models to {models}")
     cell_models.write_models(models)
 
-    # Chain lengths come from the databases. A column chain at the top is the tile chain eight times over.
+    # A column chain at the top is its tile chain eight times over.
     chains = read_chains(arguments.chains)
     lengths = {}
     parities = {}

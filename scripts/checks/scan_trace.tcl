@@ -4,8 +4,7 @@ namespace eval scan {
     variable roots {}
 }
 
-# Scan loads reached from a net through buffers and inverters: {kind object pin inversions} each.
-# Only scan pins count, since a scan flop's output also feeds its function.
+# Only scan pins count as loads, since a scan flop's output also feeds its function.
 proc scan::loads {net} {
     set found {}
     set queue [list [list $net 0]]
@@ -49,7 +48,6 @@ proc scan::loads {net} {
     return $found
 }
 
-# Follow one chain from a net to its end, and return a dict of what was found.
 # Every flop inverts, because ASAP7's scan flops only have QN.
 proc scan::walk {net} {
     set chain [dict create flops 0 latches 0 inversions 0 elements {} end {} problem ""]
@@ -107,21 +105,20 @@ proc scan::last {chain} {
 
 proc scan::describe {item} {
     lassign $item kind object pin
-    switch $kind {
-        port {return "port $object"}
-        tile {return "[$object getName]/$pin"}
-        default {return "[$object getName]/$pin"}
+    if {$kind eq "port"} {
+        return "port $object"
     }
+    return "[$object getName]/$pin"
 }
 
-# The port that drives a net through buffers, inverters and clock gates, with the count of inversions.
+# find the port behind a net
 proc scan::root {net} {
     variable roots
     set key [$net getId]
     if {[dict exists $roots $key]} {
         return [dict get $roots $key]
     }
-    set result [list "" 0]
+    set result [list "no driver" 0]
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
             set result [list [$bterm getName] 0]
@@ -150,7 +147,6 @@ proc scan::root {net} {
     return $result
 }
 
-# The port behind an instance pin, or a note of what drives it instead.
 proc scan::pin_root {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -167,7 +163,7 @@ proc scan::port_net {port} {
     return [$bterm getNet]
 }
 
-# One hop between tile pins at the top: the single scan pin that a tile output or a port reaches.
+# follow one hop between tiles
 proc scan::hop {net} {
     set found [scan::loads $net]
     if {[llength $found] != 1} {
@@ -177,8 +173,7 @@ proc scan::hop {net} {
         }
         return [list "" 0 [expr {[llength $names] ? [join $names {, }] : "nothing"}]]
     }
-    lassign [lindex $found 0] kind object pin inversions
-    return [list [scan::describe [lindex $found 0]] $inversions ""]
+    return [list [scan::describe [lindex $found 0]] [lindex $found 0 3] ""]
 }
 
 proc scan::tile_net {tile pin} {
@@ -193,8 +188,7 @@ proc scan::tile_net {tile pin} {
     return [$iterm getNet]
 }
 
-# The chains of a level, as dicts with index, input, output, clock and what the trace found.
-# At the top, chains 0 to 7 run down a tile column and back up its return wires, and carry hops instead of flops.
+# At the top, chains 0 to 7 run down a tile column and back up its return wires, so they are traced by hops.
 proc scan::level_chains {level} {
     set chains {}
     if {$level eq "ewu_tile"} {
@@ -232,7 +226,7 @@ proc scan::column_chain {index input output} {
     set rows $ewu::tile_rows
     set chain [dict create flops 0 latches 0 inversions 0 elements {} tile_chain $bit hops {} problem ""]
 
-    # expected hops: down the column, back at the bottom row, up the return wires
+    # list the hops down and back up
     set hops [list [list "port $input" [scan::port_net $input] "u_tile_c${column}_r0/north_scan_in\[$bit\]"]]
     for {set row 0} {$row < $rows} {incr row} {
         set tile u_tile_c${column}_r$row

@@ -3,12 +3,12 @@
 source scripts/checks/common.tcl
 
 run_check check-slvt {
-    # the specification's limit, as a share of the cells of each level
+    # set the specification's limit
     set limit 0.28
     set tile_database [input_file [setting EWU_CHECK_TILE_DB]]
     set top_database [input_file [setting EWU_CHECK_TOP_DB]]
 
-    # Fill, decap and tap cells carry no function and are left out, as are the tiles at the top.
+    # Fill, decap and tap cells have no function and are left out, as are the tiles at the top.
     proc count_cells {path} {
         set database [odb::dbDatabase_create]
         odb::read_db $database $path
@@ -49,7 +49,7 @@ run_check check-slvt {
         }
     }
 
-    # report the whole array as well
+    # report the whole array
     lassign [dict get $counts ewu_tile] tile_cells tile_slvt
     lassign [dict get $counts ewu_top] top_cells top_slvt
     set cells [expr {16 * $tile_cells + $top_cells}]
