@@ -11,53 +11,66 @@ own 500 MHz clock, and the stream ports.
 
 <img src="runs/ewu_top_place.png" width="160" alt="placed top: two columns of eight tiles below the control strip">
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans and the tile is routed to GDS; the top's clock tree, routing and
-every full sign-off run are still open (see below).
+The design is **not signed off**. The tile is routed, streamed to GDS and
+has had one full `signoff run` (22 checks passed, 5 open); the top is placed
+and clock-treed but misses setup by 107.7 ps on `m_axis_tready` and is not
+routed (see below).
 
 ## Targets and results
 
-Figures come from commit 62ac995 unless a row says otherwise. Setup is at SS
-(0.63 V, 100 C) and hold at FF, with 5% OCV and the specification's
-uncertainty, as reported by the project's flow. None of them is a
-`signoff` figure yet.
+Tile figures marked *signoff* come from `signoff run signoff/ewu_tile.toml`
+on the routed tile of run tile_r1 (flow at commit 8455fc0; the routing
+check was repeated at commit cb1ea09 after the final database was saved
+ahead of extraction). Other figures come from the project's flow reports and
+own checks at the commit named in the run record. Setup is at SS (0.63 V,
+100 C) and hold at FF, with 5% OCV and the specification's uncertainty.
 
-| target | specification | measured | where |
+| target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz | tile: WNS −6.6 ps, TNS −106 ps after routing and extraction; top: +28.2 ps placed | runs/tile_r1.rst, runs/top_r1.rst |
-| hold | ≥ 0 at FF, tile keeps 6 ps | tile +3.5 ps routed; top +9.9 ps placed | same |
-| throughput | 32 elements/ns | 32 (`bench_elements_per_ns`) | testbench run workload |
-| latency | ≤ 45 cycles | 22 (`bench_latency_cycles`) | testbench run workload |
+| clock, tile | 1.0 GHz | setup −6.6 ps on 53 feedthrough endpoints (*signoff*) | runs/tile_r1.rst |
+| clock, top | 1.0 GHz | +28.2 ps placed; −107.7 ps after the clock tree | runs/top_r2.rst |
+| hold | ≥ 0 at SS and FF | tile +3.5 ps (*signoff*); top −0.5 ps at FF after the tree | runs/top_r2.rst |
+| throughput | 32 elements/ns | 32 (`bench_elements_per_ns`) | testbench, workload run |
+| latency | ≤ 45 cycles | 22 (`bench_latency_cycles`) | testbench, workload run |
 | tile size | 24,000 cells planned (LANES 1 to 2) | 21,121 cells, LANES = 2 | runs/tile_r1.rst |
 | top size | 12,000 own cells planned | 12,181 | runs/top_r1.rst |
 | tile outline | about 3:2 at 52% | 90.288 × 61.020 um, 52.0% | runs/tile_r1.rst |
-| clock insertion | ≤ 595 ps | tile 224 ps alone; top tree open | runs/top_r1.rst |
-| clock skew | ≤ 100 ps over tiles and top | open: top tree failed (380 ps) | runs/top_r1.rst |
+| clock insertion | ≤ 595 ps | flat 559.8 to 655.7 ps at SS, placement parasitics (estimate) | runs/top_r2.rst |
+| clock skew | ≤ 100 ps over tiles and top | flat 95.9 ps at SS, 64.9 ps at FF (estimate) | runs/top_r2.rst |
 | SLVT share | ≤ 28% | tile 2.7%, top 0% | runs/tile_r1.rst |
-| static IR drop | 0.5% tile, 1.5% top | not run | |
-| flat timing | every tile-to-tile and tile-to-top path | not run | |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/bench_r1.rst |
-| coverage | 90% lines and branches | 99.6% lines, 99.3% branches (before the FMA corner blocks were added) | testbench |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.20% (*signoff*); top not run | |
+| slew | Liberty's and the SDC's | tile: 16 pins at 324 ps against 320 ps (*signoff*) | signoff/pending |
+| DRC, LVS | no error beyond a stock block's | tile: 0 and pass (*signoff*); top not run | |
+| flat timing | every tile-to-tile and tile-to-top path | not run on routed views | |
+| mutants | 85% of 30, 70% of 20 in control | top draw 30 of 30 and 18 of 20; tile draw 30 of 30 and 12 of 20 | runs/bench_r1.rst |
+| coverage | 90% lines and branches | 100% lines, 99.2% branches (*signoff*) | |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review table; the
 bit-exact reference model and its vectors; the RTL of both levels with unit
 benches for the FMA, decode, requantizer, tile column and top; the top-level
-testbench (twelve runs, 7 s of simulation), which passes with the mutant
-bars met; both levels placed at 1.0 GHz within 1% of the period; the tile
-routed with no overflow and no router marker, and streamed to GDS.
+testbench (twelve runs), which passes on RTL and, in the tile's full run, on
+both netlists; the tile routed and streamed to GDS with its routing, DRC,
+LVS, IR drop, equivalence, crossings and clock checks passing in `signoff`;
+the top's clock tree, which now holds the strip within 2 ps of row 0.
 
-Open, each with its figure in the table above and its record under `runs/`:
-the tile's feedthrough crossings miss setup by 6.6 ps after extraction;
-the top's clock tree (the strip's gated branches end 380 ps after the tile
-pins, and hold repair runs out of buffers); top routing and GDS; hand-off
-views from the routed tile; IR drop, DRC and LVS; flat timing, clock
-insertion and skew across both levels; and every full `signoff run`. RTL
-freeze has not been declared. The four reset-synchronizer flops of the top
-have an asynchronous clear and no scan twin, so they are not on a chain yet.
-Two control mutants survive (reset values of valids that only enable clock
-gates, runs/bench_r1.rst).
+Open, each listed in `signoff/pending` or in the run records: the tile's
+feedthrough crossings (−6.6 ps) and 16 slew pins, for which a scripted ECO
+stage (`make ewu_tile-eco`) is written but not yet closed; the tile's
+control mutants (12 of 20), whose survivors only hold clock-gate enables or
+drop a valid's reset and show at no port; the top's `m_axis_tready` path
+into the output head (−107.7 ps), which needs the head rebuilt so that
+`tready` moves only a read pointer; the top's insertion over 595 ps; top
+routing, GDS and its full sign-off; hand-off views from the routed tile; flat
+timing across both levels; and `runs/signoff.csv`. RTL freeze has not been
+declared. The four reset-synchronizer flops of the top have an asynchronous
+clear and no scan twin, so they are not on a chain yet. Two weaknesses
+were found by reasoning: the FMA relies on the
+leading-zero anticipator never carrying past its anticipated bit (checked
+exhaustively to 11 bits and on 400,000 random cases, not proved), and the
+tile's requantizer recognises NaN only in the canonical form that the FMA
+produces.
 
 ## Using the repository
 
