@@ -121,9 +121,13 @@ test:
 	$(SIGNOFF) signoff/ewu_tile.toml --only lock,design,bench --out build/signoff/ewu_tile.ci
 	$(SIGNOFF) signoff/ewu_top.toml --only lock,design,bench --out build/signoff/ewu_top.ci
 
+# every level and the own checks, failing at the end if any of them failed
 signoff: $(TILE)/final.odb $(TOP)/final.odb
-	$(SIGNOFF) signoff/ewu_tile.toml
-	$(SIGNOFF) signoff/ewu_top.toml
+	status=0; \
+	$(SIGNOFF) signoff/ewu_tile.toml || status=1; \
+	$(SIGNOFF) signoff/ewu_top.toml || status=1; \
+	$(MAKE) check-all || status=1; \
+	exit $$status
 
 # own checks
 -include checks.mk

@@ -64,6 +64,15 @@ each run is in the file named in the first column.
      - not run
      - not run
      - 2200 own
+   * - `tile_eco1 <tile_eco1.rst>`_
+     - ewu_tile
+     - ECO, before detailed route (estimate)
+     - +2.6
+     - 0
+     - +8.1
+     - 0
+     - stopped, DRT-1231
+     - 3224
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_.

@@ -95,10 +95,17 @@ Routing
 The first run placed the fillers before the detailed route, as the route
 stage does. On the routed database that gave 276,534 markers by 30% of the
 first pass, and the run was stopped. With the fillers placed after the
-detailed route, the first pass ended with 3,393 markers, against 10,210 in
-the tile's first route::
+detailed route, the passes went down to 466 markers, and then the router
+stopped in its third pass, on a scan net that the ECO had not touched::
 
     [INFO DRT-0199]   Number of violations = 3393.
+    [INFO DRT-0199]   Number of violations = 466.
+    [ERROR DRT-1231] Pin alpha\[23\]$_DFF_P_/SI does not have access point
+
+Each pass took about 6 minutes. The script now drops the wire of that net
+(``_198_``) as well, which raises the nets to route from 1,032 to 1,033. That
+version has been run up to the global route, but not through the detailed
+route, and the router may stop on other pins in the same way.
 
 Sign-off of ``final.odb`` fails its routing check with 7,606 M2 minimum-area
 and 2,773 corner-spacing markers, because the views stage writes the
@@ -116,35 +123,35 @@ Results
    * - figure
      - final
      - ECO, before routing
-     - ECO, extracted
+     - ECO, routed
    * - setup WNS at SS (ps)
      - -6.6
      - +2.6
-     - not finished
+     - not reached
    * - setup TNS at SS (ps)
      - -106.1
      - 0
-     - not finished
+     - not reached
    * - hold WNS at FF (ps)
      - +3.5
      - +8.1
-     - not finished
+     - not reached
    * - slew misses at SS
      - 16 pins
      - 0
-     - not finished
+     - not reached
    * - cell area (um2)
      - 3157.6
      - 3223.6
-     - not finished
+     - not reached
    * - SLVT share
      - 2.7%
      - 3.5%
-     - not finished
+     - not reached
    * - router markers
      - 0
-     -
-     - not finished
+     - not routed
+     - not reached
 
 The middle column uses the SPEF of ``final.odb`` for unchanged nets and
 placement estimates for the rest.
@@ -152,6 +159,7 @@ placement estimates for the rest.
 Not checked
 ===========
 
-Sign-off (timing, routing, LVS and DRC) has not been run on the ECO
-database. The larger input pins of the crossings raise the load on the
-output buffer of the tile above, which only flat timing of the column shows.
+No ECO database was written, so neither extraction nor sign-off (timing,
+routing, LVS and DRC) has been run on it. The larger input pins of the
+crossings raise the load on the output buffer of the tile above, which only
+flat timing of the column shows.
