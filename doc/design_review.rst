@@ -88,7 +88,7 @@ are runs of ``tb/ewu_tb.sv``.
        top-side buffers on the per-row signals (see S3 for the broadcast).
      - flat timing script at SS and FF, clock script's strip to row 0 skew
        at both corners (both in ``make signoff``)
-     - fixed in the plan and the constraints; flat timing not run yet, since the top's clock tree is open
+     - fixed in the plan and the constraints; flat timing at SS and FF and the strip-to-row-0 skew pass on placement parasitics of the top, not yet on routed views
    * - R6
      - A elements 0x38 at scale 0x00 (2^-127) times B elements 0x38 at scale
        0xFE (2^127) are exactly 1.0, so every output element encodes 256 with
@@ -107,7 +107,7 @@ are runs of ``tb/ewu_tb.sv``.
      - low
      - These inputs are tied low in the top.
      - the top's structure check
-     - fixed in the RTL; structure check not run yet
+     - fixed in the RTL; the four-state reset simulation passes, the top's structure check not run yet
    * - S1
      - A 1,000-block job runs with block 300 in the array when
        ``fabric_rst_n`` alone is pulsed. The registers reset, so STATUS shows
@@ -147,7 +147,7 @@ are runs of ``tb/ewu_tb.sv``.
        250 ps. Top-side hold buffers are kept for the per-row signals.
      - flat timing script at SS and FF (row 0 hold and row 7 setup on the
        broadcast)
-     - fixed in the constraints; flat timing not run yet
+     - fixed in the constraints; flat hold at FF passes on placement parasitics of the top (worst +6.1 ps), not yet on routed views
    * - S4
      - AXPY with ALPHA = 0x3FFFFFFF, a = 2^-127 (E4M3 0x38 at scale 0x00), b =
        0 and every other result zero. The exact result 2^-126 - 2^-150 becomes

@@ -41,7 +41,9 @@ own checks at the commit named in the run record. Setup is at SS (0.63 V,
 | static IR drop | 0.5% tile, 1.5% top | tile 0.20% (*signoff*); top not run | |
 | slew | Liberty's and the SDC's | tile: 16 pins at 324 ps against 320 ps (*signoff*) | signoff/pending |
 | DRC, LVS | no error beyond a stock block's | tile: 0 and pass (*signoff*); top not run | |
-| flat timing | every tile-to-tile and tile-to-top path | not run on routed views | |
+| flat timing | every tile-to-tile and tile-to-top path | SS worst setup +9.1 ps, FF worst hold +6.1 ps, on the routed tile and the top after its tree with placement parasitics (estimate) | `make check-flat-timing` |
+| scan | 11 chains, every flop but synchronizer first stages | all 11 chains shift in simulation; chain 8 also holds 176 `fabric_clk` flops | `make check-scan-shift`, `make check-floorplan` |
+| reset | no control output unknown after reset | none unknown (Icarus, four-state) | `make check-reset-x` |
 | mutants | 85% of 30, 70% of 20 in control | top draw 30 of 30 and 18 of 20; tile draw 30 of 30 and 12 of 20 | runs/bench_r1.rst |
 | coverage | 90% lines and branches | 100% lines, 99.2% branches (*signoff*) | |
 
@@ -64,7 +66,9 @@ into the output head (−107.7 ps), which needs the head rebuilt so that
 `tready` moves only a read pointer; the top's insertion over 595 ps; top
 routing, GDS and its full sign-off; hand-off views from the routed tile; flat
 timing across both levels; and `runs/signoff.csv`. RTL freeze has not been
-declared. The four reset-synchronizer flops of the top have an asynchronous
+declared. The top's scan stitch puts 176 `fabric_clk` flops on the
+`core_clk` chain 8, because its list of fabric cells misses the flattened
+register names. The four reset-synchronizer flops of the top have an asynchronous
 clear and no scan twin, so they are not on a chain yet. Two weaknesses
 were found by reasoning: the FMA relies on the
 leading-zero anticipator never carrying past its anticipated bit (checked
