@@ -233,7 +233,7 @@
     read_request = 1'b0;
   end
 
-  // register helpers
+  // register access tasks
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
     axil_write(addr, data, strb);
     if (write_aborted)

@@ -1,4 +1,4 @@
-# Check helpers
+# Shared check procedures
 
 set check_failures 0
 
