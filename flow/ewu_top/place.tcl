@@ -19,10 +19,18 @@ set_dont_use $slvt_cells
 # place once to order the scan chains
 global_placement -density $ewu::top_place_density
 file delete -force $out/reports/scan_chains.txt
+# Chains 8 and 9 take the core_clk flops and chain 10 the fabric_clk flops, chosen by their clock,
+# since flat names follow the nets that the flops drive. Each name is escaped to match only itself.
+set fabric_flops {}
+foreach cell [all_registers -clock fabric_clk -edge_triggered -cells] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    lappend fabric_flops [string map {\\ \\\\ \[ \\\[ \] \\\] * \\* ? \\?} $name]
+}
+ewu::say "scan: [llength $fabric_flops] flops on fabric_clk"
 stitch_scan_chains [bits scan_in 8 9] [bits scan_out 8 9] core_clk \
-    $ewu::lockup_latch $ewu::scan_row_height $out/reports/scan_chains.txt {} $ewu::fabric_cells
+    $ewu::lockup_latch $ewu::scan_row_height $out/reports/scan_chains.txt {} $fabric_flops
 stitch_scan_chains [bits scan_in 10 10] [bits scan_out 10 10] fabric_clk \
-    $ewu::lockup_latch $ewu::scan_row_height $out/reports/scan_chains.txt $ewu::fabric_cells {}
+    $ewu::lockup_latch $ewu::scan_row_height $out/reports/scan_chains.txt $fabric_flops {}
 global_connect
 ewu::save_stage place_stitched
 

@@ -13,8 +13,6 @@ namespace eval ewu {
     variable block_views {build/ewu_tile/ewu_tile_CORNER.lib}
     variable block_gds {build/ewu_tile/final.gds}
     variable block_cell ewu_tile
-    # flops on fabric_clk, which take the top's last chain
-    variable fabric_cells {u_axil_regs.* u_fabric_ctrl.* u_fabric_reset.*}
     # tiles, strip registers, port buffers
     variable picture_groups {u_tile_* u_* port_*}
 }

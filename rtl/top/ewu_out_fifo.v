@@ -15,28 +15,24 @@ module ewu_out_fifo (
     output reg          pop_last_q
 );
 
-    localparam RING = 7;
+    localparam DEPTH = 8;
 
-    reg  [RING-1:0] write_slot;
-    reg  [RING-1:0] read_slot;
-    reg  [2:0]      stored;
-    reg             head_valid;
-    reg  [264:0]    head_beat;
+    reg  [DEPTH-1:0] write_slot;
+    reg  [DEPTH-1:0] read_slot;
+    reg  [3:0]       stored;
+    reg              head_valid;
 
-    wire [265*RING+264:0] ring_or;
-    wire [264:0]          ring_out;
-    wire                  head_clk;
+    wire [265*DEPTH+264:0] ring_or;
+    wire [264:0]           head_beat;
 
-    // decide head moves
-    // Keep m_axis_tready to these lines and the read slot, so that the port can sit beside the head register.
-    wire ring_any = (stored != 3'd0);
-    wire head_free = ~head_valid | m_axis_tready;
-    wire head_take = head_free & (ring_any | write);
+    // Keep m_axis_tready to the pop, which moves only the read slot, the count and the valid flag.
+    // The head is the entry under the registered read slot, so no register loads on tready.
+    wire pop = head_valid & m_axis_tready;
 
-    // write ring entries
+    // write entries
     genvar n;
     generate
-        for (n = 0; n < RING; n = n + 1) begin : g_entry
+        for (n = 0; n < DEPTH; n = n + 1) begin : g_entry
             reg  [264:0] beat_q;
             wire         entry_clk;
 
@@ -57,52 +53,37 @@ module ewu_out_fifo (
     endgenerate
 
     assign ring_or[264:0] = 265'd0;
-    assign ring_out = ring_or[265*RING+264:265*RING];
+    assign head_beat = ring_or[265*DEPTH+264:265*DEPTH];
 
     // advance the one-hot slots
-    // A beat that goes straight to the head is written into the ring as well, and its slot is read at once.
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_slot <= {{(RING-1){1'b0}}, 1'b1};
-            read_slot <= {{(RING-1){1'b0}}, 1'b1};
+            write_slot <= {{(DEPTH-1){1'b0}}, 1'b1};
+            read_slot <= {{(DEPTH-1){1'b0}}, 1'b1};
         end else begin
             if (write)
-                write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
-            if (head_take)
-                read_slot <= {read_slot[RING-2:0], read_slot[RING-1]};
+                write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+            if (pop)
+                read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
         end
     end
 
-    // count ring entries behind the head
+    // count stored entries, the head included
     always @(posedge clk) begin
         if (!rst_n)
-            stored <= 3'd0;
-        else if (write & ~head_take)
-            stored <= stored + 3'd1;
-        else if (head_take & ~write)
-            stored <= stored - 3'd1;
+            stored <= 4'd0;
+        else if (write & ~pop)
+            stored <= stored + 4'd1;
+        else if (pop & ~write)
+            stored <= stored - 4'd1;
     end
 
-    // load the head register
-    ewu_clock_gate u_gate_head (
-        .clk_in      (clk),
-        .enable      (head_take),
-        .test_enable (scan_en),
-        .clk_out     (head_clk)
-    );
-
-    always @(posedge head_clk) begin
-        if (ring_any)
-            head_beat <= ring_out;
-        else
-            head_beat <= {write_last, write_data};
-    end
-
+    // The head is valid while an entry is stored: a write, or a second entry, or the one entry kept.
     always @(posedge clk) begin
         if (!rst_n)
             head_valid <= 1'b0;
-        else if (head_free)
-            head_valid <= ring_any | write;
+        else
+            head_valid <= write | (stored > 4'd1) | ((stored == 4'd1) & ~pop);
     end
 
     // register the pop for credits and job end
@@ -111,8 +92,8 @@ module ewu_out_fifo (
             pop_q <= 1'b0;
             pop_last_q <= 1'b0;
         end else begin
-            pop_q <= head_valid & m_axis_tready;
-            pop_last_q <= head_valid & m_axis_tready & head_beat[264];
+            pop_q <= pop;
+            pop_last_q <= pop & head_beat[264];
         end
     end
 
