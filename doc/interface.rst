@@ -627,6 +627,12 @@ All broadcast fields are driven by top registers on ``core_clk``, except
 register. The settings fields are loaded into the tile's settings register
 every cycle, and the top keeps them constant during a job.
 
+The result register in north result slot 0 loads only in the second cycle
+after a valid ``x`` that no ``rst`` has cleared, and holds its value in every
+other cycle. ``rst`` clears only the tile's valid bits, so a block that it
+aborts is never written into the buffer, and the buffer's entries keep their
+contents through it.
+
 .. list-table:: Broadcast bus north_bc_in
    :header-rows: 1
    :widths: 12 14 74

@@ -77,6 +77,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.008, 2.0]
 
+# the tile alone, with its ports checked in every cycle and rst in every cycle of a block's way through it
+[[extra_bench]]
+top = "ewu_tile_tb"
+files = ["tb/ewu_tile_tb.sv"]
+plusargs = ["+test=reset_sweep", "+test=row7 +seed=1", "+test=middle_row +seed=2"]
+
 # lockup latches at the end of each chain
 [[allow]]
 what = "latch"
