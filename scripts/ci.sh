@@ -37,8 +37,8 @@ flow() {
 }
 
 step models models
-step signoff_tile signoff run -j 3 signoff/ewu_tile.toml --only lock,design,bench,mutants --out build/signoff/ewu_tile.ci
-step signoff_top signoff run -j 3 signoff/ewu_top.toml --only lock,design,bench,mutants --out build/signoff/ewu_top.ci
+step signoff_tile signoff run -j 3 signoff/ewu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ewu_tile.ci
+step signoff_top signoff run -j 3 signoff/ewu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ewu_top.ci
 step flow flow
 
 # wait for every step, then report each

@@ -89,7 +89,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests and the vector check, the unit benches, `signoff run
---only lock,design,bench,mutants` on both levels, the tile's flow through
+--only lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 placement with its constraint, supply and floorplan checks, and `signoff run
 --early` on both levels, and ends with a pass and fail count.
 
