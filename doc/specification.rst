@@ -363,7 +363,7 @@ holds the block.
      - result capture above each column, output packer
      - top
    * - 22
-     - output FIFO head drives ``m_axis_tdata``
+     - output FIFO entry under the read slot drives ``m_axis_tdata``
      - top, east end of strip
 
 Without backpressure the latency is 22 cycles, against the specification's
@@ -424,7 +424,10 @@ Flow control
 ============
 
 Backpressure never reaches the array. ``m_axis_tready`` drives only the output
-FIFO read pointer and head register, which sit at the east pins. When the
+FIFO's one-hot read slot, entry count and valid flag, which sit at the east
+pins. No data register loads on it: ``m_axis_tdata`` and ``m_axis_tlast`` are
+the entry under the registered read slot, read through an AND-OR selector, so
+that a clock gate's early clock never shortens the budget of ``tready``. When the
 consumer stops, the output credits run out and X dispatch stops. The column
 maxima keep arriving and wait in the X FIFO. The front credits then run out,
 the launch stops, the blocks in flight drain into the buffers, and the skids
@@ -637,7 +640,8 @@ east end. The top routes on M1 to M7 and uses M8 and M9 for power.
        and column 1's above column 1, in the tile's slot order. The scales and
        ``core_clk`` are at the centre.
    * - east
-     - ``m_axis_*`` on M4 and M6, within the upper third
+     - ``m_axis_*`` on M4 and M6, packed at 0.192 um from the north end, so
+       that they span the strip and the channel above row 0
    * - west
      - ``s_axil_*``, ``irq``, ``scan_*``, ``fabric_clk``, ``core_rst_n`` and
        ``fabric_rst_n``
@@ -762,8 +766,8 @@ registers sit.
      - ``core_clk``
      - 650 ps in and out
      - 350 ps
-     - output FIFO head and read pointer at the east pins, and
-       ``m_axis_tready`` reaches nothing else
+     - output FIFO entries and read slot at the east pins, and
+       ``m_axis_tready`` reaches nothing but the read slot, count and valid
    * - ``s_axil_*``, ``irq``
      - ``fabric_clk``
      - 1.0 ns in and out

@@ -143,9 +143,8 @@ ewu::say "router violations: [detailed_route_num_drvs]"
 filler_placement $ewu::fill_cells
 global_connect
 
-# Return to the functional constraints for the report and the written SDC.
+# Hold the scan enable low again for the report, as in function, which leaves its multicycle nothing to cover.
 set_case_analysis 0 [get_ports {north_bc_in[74]}]
-reset_path -from [get_ports {north_bc_in[74]}]
 
 # Write the layout and the database before extraction, which drops the router's patches.
 write_def $out/eco.def

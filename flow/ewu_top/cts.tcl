@@ -19,26 +19,32 @@ set buffer_master [[ord::get_db] findMaster $ewu::htree_buffer]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Compare the strip's mean clock arrival with row 0's registers at each corner. Row 0 counts from its
+# Measure the strip's mean clock arrival and row 0's registers at one corner. Row 0 counts from its
 # clock pins plus the midpoint of the tile view's clock tree paths, since the tile is a block here.
+proc strip_and_row0 {corner} {
+    set stream [open [string map [list CORNER $corner] [lindex $ewu::block_views 0]]]
+    set view [read $stream]
+    close $stream
+    set inside 0.0
+    foreach type {min max} {
+        regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $type] $view -> value
+        set inside [expr {$inside + $value / 2}]
+    }
+    set strip [mean_clock_arrival core_clk $corner]
+    set arrivals {}
+    foreach pin [get_pins {u_tile_c*_r0/core_clk}] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        lappend arrivals [sta::time_sta_ui [dict get $times core_clk $corner]]
+    }
+    set row0 [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+    return [list $strip $row0]
+}
+
+# compare the strip with row 0 at each corner
 proc report_strip {stage} {
     set summary [open build/$ewu::level/reports/$stage.summary a]
     foreach corner $ewu::corners {
-        set stream [open [string map [list CORNER $corner] [lindex $ewu::block_views 0]]]
-        set view [read $stream]
-        close $stream
-        set inside 0.0
-        foreach type {min max} {
-            regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $type] $view -> value
-            set inside [expr {$inside + $value / 2}]
-        }
-        set strip [mean_clock_arrival core_clk $corner]
-        set arrivals {}
-        foreach pin [get_pins {u_tile_c*_r0/core_clk}] {
-            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-            lappend arrivals [sta::time_sta_ui [dict get $times core_clk $corner]]
-        }
-        set row0 [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+        lassign [strip_and_row0 $corner] strip row0
         set line [format "%s %s strip_mean %.1f row0_mean %.1f strip_minus_row0 %.1f" \
             $stage $corner $strip $row0 [expr {$strip - $row0}]]
         puts $summary $line
@@ -75,6 +81,9 @@ foreach iterm [$root getITerms] {
         $iterm disconnect
     }
 }
+
+# The top's clock buffers may be SLVT, which shortens the H-tree and the strip's tree alike.
+unset_dont_use $slvt_cells
 
 # Build the strip's trees from the clock ports through every clock gate, as the tile builds its own.
 # This runs before the H-tree exists, so that the tree builder balances the gated branches and never
@@ -207,6 +216,57 @@ ewu::say [format "strip mean %.1f ps: %d trim buffers, %d leaf buffers raised a 
 
 # Read the constraints again with the tree built, so that the port budgets count from its mean arrival.
 set ::clock_tree_built 1
+read_sdc $ewu::flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Feed the strip's tap from whichever of the two upper H-tree nodes brings the strip nearest to row 0
+# at SS, then delay it with buffers while it still runs early. The strip's depth follows its widest gated
+# branch, which the RTL sets, so the tap cannot be chosen in advance.
+proc strip_offset {} {
+    estimate_parasitics -placement
+    lassign [strip_and_row0 ss] strip row0
+    return [expr {$strip - $row0}]
+}
+unset_dont_touch $tree
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $tree -filter "direction == output"]]
+set tap_input [[$block findInst clock_strip_tap] findITerm A]
+set lower [$tap_input getNet]
+set upper [[[[$lower getFirstOutput] getInst] findITerm A] getNet]
+set best $lower
+set best_offset [strip_offset]
+$tap_input disconnect
+$tap_input connect $upper
+set offset [strip_offset]
+ewu::say [format "strip tap: %.1f ps from row 0 on [$lower getName], %.1f ps on [$upper getName]" $best_offset $offset]
+if {abs($offset) < abs($best_offset)} {
+    set best $upper
+    set best_offset $offset
+} else {
+    $tap_input disconnect
+    $tap_input connect $lower
+}
+set delays 0
+while {$best_offset < -15 && $delays < 3} {
+    lassign [[$block findInst clock_strip_tap] getLocation] x y
+    set delay [clock_buffer clock_strip_delay_$delays [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 2 * $row_height / double($dbu)}] \
+        [$tap_input getNet] [list $tap_input]]
+    set tap_input [$delay findITerm A]
+    incr delays
+    set best_offset [strip_offset]
+    ewu::say [format "strip tap: %.1f ps from row 0 with %d delay buffers" $best_offset $delays]
+}
+if {$delays} {
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match clock_strip_delay_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+set tree [get_cells clock_*]
+set_dont_touch $tree
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $tree -filter "direction == output"]]
 read_sdc $ewu::flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -102,7 +102,7 @@ foreach name $middle {
     incr first 2
 }
 
-# east: the result stream in the upper third, on M4 and M6 in turn
+# east: the result stream packed beside the strip, on M4 and M6 in turn
 proc side_pins {names edge top pitch} {
     global width
     set x [expr {$edge eq "east" ? $width : 0}]
@@ -118,7 +118,9 @@ proc side_pins {names edge top pitch} {
 }
 set results [list m_axis_tvalid m_axis_tlast m_axis_tready {*}[bits m_axis_tdata 0 263]]
 set top_y [expr {$height - $margin_y}]
-set pitch [expr {($height / 3 - $margin_y) / [llength $results]}]
+# Pack the pins at four M4 tracks, so that the output FIFO's head gathers at the strip's east end
+# within about 50 um of m_axis_tready.
+set pitch 0.192
 side_pins $results east $top_y $pitch
 
 # west: register bank, interrupt, scan, the fabric clock and both resets beside the strip

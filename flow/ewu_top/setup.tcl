@@ -13,6 +13,10 @@ namespace eval ewu {
     variable block_views {build/ewu_tile/ewu_tile_CORNER.lib}
     variable block_gds {build/ewu_tile/final.gds}
     variable block_cell ewu_tile
+    # SLVT clock buffers keep the top's insertion, which the tile's own tree adds to, within its limit.
+    variable cts_root BUFx12_ASAP7_75t_SL
+    variable cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+    variable htree_buffer BUFx16f_ASAP7_75t_SL
     # tiles, strip registers, port buffers
     variable picture_groups {u_tile_* u_* port_*}
 }

@@ -15,24 +15,37 @@ module ewu_out_fifo (
     output reg          pop_last_q
 );
 
-    localparam DEPTH = 8;
+    localparam RING = 7;
+    localparam SLICES = 10;
+    localparam SLICE_BITS = 27;
 
-    reg  [DEPTH-1:0] write_slot;
-    reg  [DEPTH-1:0] read_slot;
-    reg  [3:0]       stored;
-    reg              head_valid;
+    reg  [RING-1:0] write_slot;
+    reg  [RING-1:0] read_slot;
+    reg  [2:0]      stored;
+    reg             head_valid;
 
-    wire [265*DEPTH+264:0] ring_or;
-    wire [264:0]           head_beat;
+    wire [265*RING+264:0] ring_or;
+    wire [264:0]          ring_out;
+    wire [264:0]          head_next;
+    wire [264:0]          head_beat;
 
-    // Keep m_axis_tready to the pop, which moves only the read slot, the count and the valid flag.
-    // The head is the entry under the registered read slot, so no register loads on tready.
-    wire pop = head_valid & m_axis_tready;
+    // decide head moves
+    // Keep m_axis_tready to these lines, the read slot and the head's clock gates, so that the port can sit
+    // beside the head register.
+    wire ring_any = (stored != 3'd0);
+    wire have_next = ring_any | write;
+    wire take_idle = ~head_valid & have_next;
+    wire head_free = ~head_valid | m_axis_tready;
+    wire head_take = take_idle | (m_axis_tready & have_next);
 
-    // write entries
+    // The head's gates open whenever the head is free, even with nothing to take, so that
+    // m_axis_tready reaches them through one OR gate. A stale beat that the head then loads is never
+    // shown, because its valid flag is low in the next cycle.
+
+    // write ring entries
     genvar n;
     generate
-        for (n = 0; n < DEPTH; n = n + 1) begin : g_entry
+        for (n = 0; n < RING; n = n + 1) begin : g_entry
             reg  [264:0] beat_q;
             wire         entry_clk;
 
@@ -53,37 +66,67 @@ module ewu_out_fifo (
     endgenerate
 
     assign ring_or[264:0] = 265'd0;
-    assign head_beat = ring_or[265*DEPTH+264:265*DEPTH];
+    assign ring_out = ring_or[265*RING+264:265*RING];
 
     // advance the one-hot slots
+    // A beat that goes straight to the head is written into the ring as well, and its slot is read at once.
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_slot <= {{(DEPTH-1){1'b0}}, 1'b1};
-            read_slot <= {{(DEPTH-1){1'b0}}, 1'b1};
+            write_slot <= {{(RING-1){1'b0}}, 1'b1};
+            read_slot <= {{(RING-1){1'b0}}, 1'b1};
         end else begin
             if (write)
-                write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-            if (pop)
-                read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+                write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
+            if (head_take)
+                read_slot <= {read_slot[RING-2:0], read_slot[RING-1]};
         end
     end
 
-    // count stored entries, the head included
+    // count ring entries behind the head
     always @(posedge clk) begin
         if (!rst_n)
-            stored <= 4'd0;
-        else if (write & ~pop)
-            stored <= stored + 4'd1;
-        else if (pop & ~write)
-            stored <= stored - 4'd1;
+            stored <= 3'd0;
+        else if (write & ~head_take)
+            stored <= stored + 3'd1;
+        else if (head_take & ~write)
+            stored <= stored - 3'd1;
     end
 
-    // The head is valid while an entry is stored: a write, or a second entry, or the one entry kept.
+    // load the head register
+    assign head_next = ring_any ? ring_out : {write_last, write_data};
+
+    // The head loads in slices of at most 27 flops, each behind its own clock gate. A gate that fed all
+    // 265 flops would sit a deep tree ahead of them, and its enable, which m_axis_tready drives, would
+    // have to settle that much earlier than the flops' own clock.
+    genvar s;
+    generate
+        for (s = 0; s < SLICES; s = s + 1) begin : g_head
+            localparam LOW = SLICE_BITS * s;
+            localparam HIGH = (LOW + SLICE_BITS > 265) ? 264 : LOW + SLICE_BITS - 1;
+
+            reg  [HIGH-LOW:0] beat_q;
+            wire              slice_clk;
+
+            ewu_clock_gate u_gate_head (
+                .clk_in      (clk),
+                .enable      (head_free),
+                .test_enable (scan_en),
+                .clk_out     (slice_clk)
+            );
+
+            always @(posedge slice_clk) begin
+                beat_q <= head_next[HIGH:LOW];
+            end
+
+            assign head_beat[HIGH:LOW] = beat_q;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!rst_n)
             head_valid <= 1'b0;
-        else
-            head_valid <= write | (stored > 4'd1) | ((stored == 4'd1) & ~pop);
+        else if (head_free)
+            head_valid <= have_next;
     end
 
     // register the pop for credits and job end
@@ -92,8 +135,8 @@ module ewu_out_fifo (
             pop_q <= 1'b0;
             pop_last_q <= 1'b0;
         end else begin
-            pop_q <= pop;
-            pop_last_q <= pop & head_beat[264];
+            pop_q <= head_valid & m_axis_tready;
+            pop_last_q <= head_valid & m_axis_tready & head_beat[264];
         end
     end
 
