@@ -13,9 +13,9 @@ SIGNOFF := signoff run -j 8
 FLOW := flow/config.tcl flow/lib.tcl
 CORNERS := ss tt ff
 
-# Stage that the tile's abstract and timing views are written from. The placed tile's clock pin still carries
-# every register, so the top builds its tree on the views with the tile's own tree; final once the tile is routed.
-TILE_VIEWS_FROM ?= cts
+# Stage that the tile's abstract and timing views are written from: the routed tile after its timing ECO.
+# CI starts the top early from the placed tile's views.
+TILE_VIEWS_FROM ?= eco
 
 .PHONY: help FORCE ci-flow early test signoff
 FORCE:
@@ -104,6 +104,11 @@ ewu_top-route: $(TOP)/route.odb
 ewu_top-finish: $(TOP)/final.odb
 ewu_top-eco: $(TOP)/eco.odb
 
+# The top's bump feed points for the IR drop, from its power grid, committed under signoff/.
+.PHONY: bumps
+bumps: $(TOP)/pdn.odb
+	env EWU_BUMP_DB=$(TOP)/pdn.odb EWU_BUMP_OUTPUT=signoff/ewu_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+
 # layout pictures kept with the runs
 runs/%_place.png: build/%/place.png
 	cp $< $@
@@ -122,7 +127,7 @@ test:
 	$(SIGNOFF) signoff/ewu_top.toml --only lock,design,bench --out build/signoff/ewu_top.ci
 
 # every level and the own checks, failing at the end if any of them failed
-signoff: $(TILE)/final.odb $(TOP)/final.odb
+signoff: $(TILE)/eco.odb $(TOP)/final.odb
 	status=0; \
 	$(SIGNOFF) signoff/ewu_tile.toml || status=1; \
 	$(SIGNOFF) signoff/ewu_top.toml || status=1; \

@@ -103,9 +103,11 @@ stopped in its third pass, on a scan net that the ECO had not touched::
     [ERROR DRT-1231] Pin alpha\[23\]$_DFF_P_/SI does not have access point
 
 Each pass took about 6 minutes. The script now drops the wire of that net
-(``_198_``) as well, which raises the nets to route from 1,032 to 1,033. That
-version has been run up to the global route, but not through the detailed
-route, and the router may stop on other pins in the same way.
+(``_198_``) as well, which raises the nets to route from 1,032 to 1,033. With
+it the detailed route ran through to 0 markers in about 35 minutes (3,393,
+then 466, 18 and 0 markers by pass). One further run was lost after routing,
+because the script then called ``reset_path``, which OpenROAD lacks, before
+the database was saved; that call is gone.
 
 Sign-off of ``final.odb`` fails its routing check with 7,606 M2 minimum-area
 and 2,773 corner-spacing markers, because the views stage writes the
@@ -117,6 +119,10 @@ to restore them. The ECO stage writes ``eco.odb`` before extraction.
 Results
 =======
 
+The routed column comes from ``make ewu_tile-eco`` at commit 93f710d, and
+the sign-off figures from ``signoff run signoff/ewu_tile.toml`` on
+``eco.odb`` and ``eco.gds``.
+
 .. list-table::
    :header-rows: 1
 
@@ -127,39 +133,42 @@ Results
    * - setup WNS at SS (ps)
      - -6.6
      - +2.6
-     - not reached
+     - +0.1 (flow), +0.085 (sign-off)
    * - setup TNS at SS (ps)
      - -106.1
      - 0
-     - not reached
+     - 0
    * - hold WNS at FF (ps)
      - +3.5
      - +8.1
-     - not reached
+     - +1.7
    * - slew misses at SS
      - 16 pins
      - 0
-     - not reached
+     - 0
    * - cell area (um2)
      - 3157.6
      - 3223.6
-     - not reached
+     - 3201.3 (sign-off, fillers and taps out)
    * - SLVT share
      - 2.7%
      - 3.5%
-     - not reached
+     - 2.7%
    * - router markers
      - 0
      - not routed
-     - not reached
+     - 0
 
 The middle column uses the SPEF of ``final.odb`` for unchanged nets and
-placement estimates for the rest.
+placement estimates for the rest. Sign-off on the ECO database passed every
+check that it judges (slack, electrical, routing, DRC, LVS, IR, gatesim,
+equivalence, coverage and mutants among them), except the record of the
+figures that changed.
 
-Not checked
-===========
+Open
+====
 
-No ECO database was written, so neither extraction nor sign-off (timing,
-routing, LVS and DRC) has been run on it. The larger input pins of the
-crossings raise the load on the output buffer of the tile above, which only
-flat timing of the column shows.
+Hold at FF fell from +8.1 ps to +1.7 ps once the nets were routed, against
+the 6 ps that the tile keeps for flat timing, and setup is left with 0.085 ps.
+Only flat timing of the column shows what the larger input pins of the
+crossings cost the output buffer of the tile above.

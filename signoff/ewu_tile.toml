@@ -4,8 +4,8 @@ design = "designs/ewu_tile.json"
 
 [files]
 synth = "build/ewu_tile/synth.v"
-odb = "build/ewu_tile/final.odb"
-gds = "build/ewu_tile/final.gds"
+odb = "build/ewu_tile/eco.odb"
+gds = "build/ewu_tile/eco.gds"
 
 [[mode]]
 name = "func"
