@@ -16,6 +16,11 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Test holds both resets high while it shifts, since scan_mode hands each reset pin straight to its
+# domain's flops and a low pin would clear the chains.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports fabric_rst_n]
+
 # Each tile passes scan_en on to the tile below through its timing view, which carries no function,
 # so the broadcast scan enable is held at every tile as well.
 set_case_analysis 1 [get_pins {u_tile_*/north_bc_in[74]}]

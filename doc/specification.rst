@@ -586,9 +586,10 @@ The tile outline is about 3:2 (width to height), sized so that the
 synthesized cell area fills 52% of the core, because the feedthroughs take
 routing tracks over the logic. It is fixed at RTL freeze from the synthesized
 area. The plan's 94 x 63 um assumed 24,000 cells at an average of 0.13 um^2.
-The first synthesis gave 2,710 um^2, so the outline is 90.288 x 61.020 um
-(1.48:1), on the 0.432 um grid that keeps every tile origin on a site and an
-M5 track, with 0.864 um and 1.08 um between core and outline.
+The frozen RTL synthesizes to 21,121 cells and 2,710.2 um^2 at SS, so the
+core is 88.560 x 58.860 um (5,212.6 um^2, 52.0%) and the outline is
+90.288 x 61.020 um (1.48:1), on the 0.432 um grid that keeps every tile origin
+on a site and an M5 track, with 0.864 um and 1.08 um between core and outline.
 
 Lane 0 is placed in the west half and lane 1 in the east half. Each lane has
 its operand register and decode under the north pins, the FMA in the south
@@ -647,6 +648,16 @@ east end. The top routes on M1 to M7 and uses M8 and M9 for power.
        ``fabric_rst_n``
    * - south
      - none
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of the commit that sliced the output
+FIFO's head gates (93f710d). The outlines above are derived from its
+synthesis: the tile at 90.288 x 61.020 um and the die at 200.880 x 602.370 um.
+After the freeze, an RTL change needs a reason from a timing or layout report,
+a review finding or a failing test, and the report goes into the run records
+with it.
 
 Clocking
 ========

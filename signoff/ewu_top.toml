@@ -1,5 +1,5 @@
 # Lachute-EWU top sign-off
-include = "signoff/ewu_top.limits.toml"
+include = ["signoff/ewu_top.limits.toml", "signoff/ewu_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -19,7 +19,7 @@ sdc = ["constraints/ewu_top.shift.sdc"]
 [[macro]]
 name = "ewu_tile"
 lef = "build/ewu_tile/ewu_tile.lef"
-gds = "build/ewu_tile/final.gds"
+gds = "build/ewu_tile/eco.gds"
 lib = { slow = "build/ewu_tile/ewu_tile_ss.lib", typical = "build/ewu_tile/ewu_tile_tt.lib", fast = "build/ewu_tile/ewu_tile_ff.lib" }
 
 # Scan shift bypasses the reset synchronizers, so there each reset drives the logic straight from its pin.
@@ -45,19 +45,30 @@ reason = "with scan_en low no flop takes its scan input"
 # START request and DONE acknowledge to the core, and the fabric's in-reset state
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fabric_ctrl.start_req*", "u_fabric_ctrl.done_ack*", "u_fabric_reset.sync_q*"]
+from = ["start_req", "done_ack", "u_fabric_reset.sync_q*"]
 reason = "four-phase handshake signals and the synchronized fabric reset, each from a register"
 
 # START acknowledge and DONE request to the fabric, and the core's in-reset state
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_job_ctrl.start_ack*", "u_job_ctrl.done_req*", "u_core_reset.sync_q*"]
+from = ["start_ack", "done_req", "u_core_reset.sync_q*"]
 reason = "four-phase handshake signals and the synchronized core reset, each from a register"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fabric_ctrl.snap_*"]
+from = ["snap_*"]
 reason = "the job settings are held still while the START request is high, and the core takes them only after its synchronized request"
+
+# register bank
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp*", "s_axil_rresp*"]
+reason = "the register bank answers every access with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word is not decoded"
 
 # lockup latches at the end of the top's own chains
 [[allow]]

@@ -87,10 +87,10 @@ unset_dont_use $slvt_cells
 
 # Build the strip's trees from the clock ports through every clock gate, as the tile builds its own.
 # This runs before the H-tree exists, so that the tree builder balances the gated branches and never
-# buffers the trunk again. The output FIFO spreads down the east channels past the tiles, so the
-# builder may place buffers over them for legalization to move, and its wider clusters save a level.
+# buffers the trunk again. Leaf clusters stay within 25 um, since the strip's wider ones left 134 ps of
+# clock slew at TT on their far sinks.
 clock_tree_synthesis -root_buf $ewu::cts_root -buf_list $ewu::cts_buffers -sink_clustering_enable \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 60 -no_obstruction_aware
+    -sink_clustering_size 20 -sink_clustering_max_diameter 25
 set strip_roots [$root getITerms]
 
 # Tile rows sit one pitch apart below the strip, and every leaf sits where the column channel
@@ -288,8 +288,21 @@ unset_dont_touch $broadcast
 detailed_placement
 check_placement -verbose
 
-# join the new cells to the supplies, then report and save
+# Join the new cells to the supplies. global_connect passes over dont_touch cells, which the H-tree's are,
+# so the flag is lifted for it.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+
+# report and save
 estimate_parasitics -placement
 ewu::report_stage cts
 ewu::report_clock cts

@@ -11,7 +11,7 @@ namespace eval ewu {
     variable top_layer M7
     variable block_lefs {build/ewu_tile/ewu_tile.lef}
     variable block_views {build/ewu_tile/ewu_tile_CORNER.lib}
-    variable block_gds {build/ewu_tile/final.gds}
+    variable block_gds {build/ewu_tile/eco.gds}
     variable block_cell ewu_tile
     # SLVT clock buffers keep the top's insertion, which the tile's own tree adds to, within its limit.
     variable cts_root BUFx12_ASAP7_75t_SL
