@@ -58,6 +58,7 @@ $(eval $(call stage,ewu_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb $(TILE_SDC)
 $(eval $(call stage,ewu_tile,views,$(TILE)/final.odb,$(TILE)/route.odb $(TILE_SDC)))
 $(eval $(call stage,ewu_tile,eco,$(TILE)/eco.odb,$(TILE)/final.odb $(TILE_SDC)))
 $(eval $(call picture,ewu_tile,place))
+$(eval $(call picture,ewu_tile,eco))
 
 # Each corner's timing view is written in a session of its own, and the ss session writes the abstract too.
 $(TILE)/ewu_tile_%.lib: $(TILE)/$(TILE_VIEWS_FROM).odb $(TILE_SDC) FORCE
@@ -94,6 +95,7 @@ $(eval $(call stage,ewu_top,route,$(TOP)/route.odb,$(TOP)/cts.odb $(TOP_SDC)))
 $(eval $(call stage,ewu_top,views,$(TOP)/final.odb,$(TOP)/route.odb $(TOP_SDC)))
 $(eval $(call stage,ewu_top,eco,$(TOP)/eco.odb,$(TOP)/final.odb $(TOP_SDC)))
 $(eval $(call picture,ewu_top,place))
+$(eval $(call picture,ewu_top,eco))
 
 .PHONY: ewu_top-synth ewu_top-floorplan ewu_top-place ewu_top-cts ewu_top-route ewu_top-finish ewu_top-eco
 ewu_top-synth: $(TOP)/synth.v
@@ -112,6 +114,8 @@ bumps: $(TOP)/pdn.odb
 # layout pictures kept with the runs
 runs/%_place.png: build/%/place.png
 	cp $< $@
+runs/%_eco.png: build/%/eco.png
+	cp $< $@
 
 # CI: the tile through placement, then its constraints, macros and supplies
 ci-flow: $(TILE)/place.odb
@@ -127,7 +131,7 @@ test:
 	$(SIGNOFF) signoff/ewu_top.toml --only lock,design,bench --out build/signoff/ewu_top.ci
 
 # every level and the own checks, failing at the end if any of them failed
-signoff: $(TILE)/eco.odb $(TOP)/final.odb
+signoff: $(TILE)/eco.odb $(TOP)/eco.odb
 	status=0; \
 	$(SIGNOFF) signoff/ewu_tile.toml || status=1; \
 	$(SIGNOFF) signoff/ewu_top.toml || status=1; \

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/ewu_top/synth.v"
-odb = "build/ewu_top/final.odb"
-gds = "build/ewu_top/final.gds"
+odb = "build/ewu_top/eco.odb"
+gds = "build/ewu_top/eco.gds"
 
 [[mode]]
 name = "func"
