@@ -18,11 +18,6 @@ foreach corner $ewu::corners {
     read_spef -corner $corner $out/final.spef
 }
 
-
-# The scan inputs carry the shift rate's budget, twice the functional period, and so would block hold
-# repair on their paths. Like the scan enable, they get ten cycles for setup and keep hold at the edge.
-set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
 ewu::report_stage eco_start
 set block [ord::get_db_block]
 
@@ -48,15 +43,12 @@ set_dont_touch $broadcast
 repair_timing -hold -hold_margin $ewu::top_hold_margin -max_utilization $ewu::max_utilization
 
 # The resizer leaves a few scan hops across the strip's tree (RSZ-0064). Each gets a buffer of its
-# own in front of its pin, a round at a time, until it meets the margin. Scan inputs get 6 ps more,
-# because the new nets are timed without wires here and a first round lost 12.7 ps on one once routed.
-set scan_margin [expr {$ewu::top_hold_margin + 6}]
+# own in front of its pin, a round at a time, until it meets the margin.
 set inserted 0
 for {set round 0} {$round < 6} {incr round} {
     set late {}
     foreach pin [all_registers -data_pins] {
-        set margin [expr {[get_property $pin lib_pin_name] eq "SI" ? $scan_margin : $ewu::top_hold_margin}]
-        if {[get_property $pin slack_min] < $margin} {
+        if {[get_property $pin slack_min] < $ewu::top_hold_margin} {
             lappend late [get_full_name $pin]
         }
     }
