@@ -94,10 +94,11 @@ $(eval $(call stage,ewu_top,cts,$(TOP)/cts.odb,$(TOP)/place.odb $(TOP_SDC)))
 $(eval $(call stage,ewu_top,route,$(TOP)/route.odb,$(TOP)/cts.odb $(TOP_SDC)))
 $(eval $(call stage,ewu_top,views,$(TOP)/final.odb,$(TOP)/route.odb $(TOP_SDC)))
 $(eval $(call stage,ewu_top,eco,$(TOP)/eco.odb,$(TOP)/final.odb $(TOP_SDC)))
+$(eval $(call stage,ewu_top,eco2,$(TOP)/eco2.odb,$(TOP)/eco.odb $(TOP_SDC)))
 $(eval $(call picture,ewu_top,place))
 $(eval $(call picture,ewu_top,eco))
 
-.PHONY: ewu_top-synth ewu_top-floorplan ewu_top-place ewu_top-cts ewu_top-route ewu_top-finish ewu_top-eco
+.PHONY: ewu_top-synth ewu_top-floorplan ewu_top-place ewu_top-cts ewu_top-route ewu_top-finish ewu_top-eco ewu_top-eco2
 ewu_top-synth: $(TOP)/synth.v
 ewu_top-floorplan: $(TOP)/pdn.odb
 ewu_top-place: $(TOP)/place.odb $(TOP)/place.png
@@ -105,6 +106,7 @@ ewu_top-cts: $(TOP)/cts.odb
 ewu_top-route: $(TOP)/route.odb
 ewu_top-finish: $(TOP)/final.odb
 ewu_top-eco: $(TOP)/eco.odb
+ewu_top-eco2: $(TOP)/eco2.odb
 
 # The top's bump feed points for the IR drop, from its power grid, committed under signoff/.
 .PHONY: bumps

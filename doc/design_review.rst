@@ -88,7 +88,12 @@ are runs of ``tb/ewu_tb.sv``.
        top-side buffers on the per-row signals (see S3 for the broadcast).
      - flat timing script at SS and FF, clock script's strip to row 0 skew
        at both corners (both in ``make signoff``)
-     - fixed in the plan and the constraints; flat timing at SS and FF and the strip-to-row-0 skew pass on placement parasitics of the top, not yet on routed views
+     - fixed in the plan and the constraints. On the routed and extracted
+       views of both levels (top_r4), flat timing passes on every strip and
+       row 0 path, at SS (setup +17.7 ps worst over all boundaries, hold
+       +56.6 ps from the strip into row 0) and at FF (hold +20.0 ps from the
+       strip into row 0). The strip-to-row-0 skew is -19.5 ps at FF but
+       -45.4 ps at SS against the 40 ps budget, so that part is open
    * - R6
      - A elements 0x38 at scale 0x00 (2^-127) times B elements 0x38 at scale
        0xFE (2^127) are exactly 1.0, so every output element encodes 256 with
@@ -147,7 +152,9 @@ are runs of ``tb/ewu_tb.sv``.
        250 ps. Top-side hold buffers are kept for the per-row signals.
      - flat timing script at SS and FF (row 0 hold and row 7 setup on the
        broadcast)
-     - fixed in the constraints; flat hold at FF passes on placement parasitics of the top (worst +6.1 ps), not yet on routed views
+     - fixed in the constraints; flat hold at FF passes on the routed and
+       extracted views of both levels (top_r4), with +20.0 ps worst from the
+       strip into row 0, and row 7's setup passes at SS
    * - S4
      - AXPY with ALPHA = 0x3FFFFFFF, a = 2^-127 (E4M3 0x38 at scale 0x00), b =
        0 and every other result zero. The exact result 2^-126 - 2^-150 becomes

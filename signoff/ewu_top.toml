@@ -22,13 +22,6 @@ lef = "build/ewu_tile/ewu_tile.lef"
 gds = "build/ewu_tile/eco.gds"
 lib = { slow = "build/ewu_tile/ewu_tile_ss.lib", typical = "build/ewu_tile/ewu_tile_tt.lib", fast = "build/ewu_tile/ewu_tile_ff.lib" }
 
-# Scan shift bypasses the reset synchronizers, so there each reset drives the logic straight from its pin.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "scan_mode hands each reset pin to its domain's logic, as test controls the resets"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
