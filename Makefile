@@ -133,7 +133,7 @@ test:
 	$(SIGNOFF) signoff/ewu_top.toml --only lock,design,bench --out build/signoff/ewu_top.ci
 
 # every level and the own checks, failing at the end if any of them failed
-signoff: $(TILE)/eco.odb $(TOP)/eco.odb
+signoff: $(TILE)/eco.odb $(TOP)/eco2.odb
 	status=0; \
 	$(SIGNOFF) signoff/ewu_tile.toml || status=1; \
 	$(SIGNOFF) signoff/ewu_top.toml || status=1; \

@@ -6,8 +6,8 @@ CHECK_STA := sta -no_splash -exit -threads 4
 CHECK_EXPECT := scripts/checks/expect_fail.sh
 
 # find the latest databases
-check_latest = $(firstword $(foreach stage,eco final route cts place,$(if $(wildcard build/$(1)/$(stage).odb),$(stage))))
-check_tree = $(filter eco final route cts,$(1))
+check_latest = $(firstword $(foreach stage,eco2 eco final route cts place,$(if $(wildcard build/$(1)/$(stage).odb),$(stage))))
+check_tree = $(filter eco2 eco final route cts,$(1))
 
 CHECK_TILE_STAGE ?= $(call check_latest,ewu_tile)
 CHECK_TOP_STAGE ?= $(call check_latest,ewu_top)
@@ -17,11 +17,11 @@ CHECK_FLOORPLAN_TILE_DB ?= build/ewu_tile/place.odb
 CHECK_FLOORPLAN_TOP_DB ?= build/ewu_top/place.odb
 
 # Flat runs read the routed netlists and extracted parasitics, or else an estimate exported from the latest stage.
-check_routed = $(filter eco final,$(1))
+check_routed = $(filter eco2 eco final,$(1))
 check_export_base = $(CHECKS)/export/$(1)_$(2)
 check_netlist = $(if $(call check_routed,$(2)),build/$(1)/$(2).v,$(call check_export_base,$(1),$(2)).v)
 check_spef = $(if $(call check_routed,$(2)),build/$(1)/$(2).spef,$(call check_export_base,$(1),$(2)).spef)
-CHECK_SOURCE = $(if $(filter-out eco final,$(CHECK_TILE_STAGE) $(CHECK_TOP_STAGE)),estimate from the tile's $(CHECK_TILE_STAGE) and the top's $(CHECK_TOP_STAGE) stage,extracted parasitics)
+CHECK_SOURCE = $(if $(filter-out eco2 eco final,$(CHECK_TILE_STAGE) $(CHECK_TOP_STAGE)),estimate from the tile's $(CHECK_TILE_STAGE) and the top's $(CHECK_TOP_STAGE) stage,extracted parasitics)
 
 CHECK_TILE_SPEF ?= $(call check_spef,ewu_tile,$(CHECK_TILE_STAGE))
 CHECK_TOP_SPEF ?= $(call check_spef,ewu_top,$(CHECK_TOP_STAGE))
