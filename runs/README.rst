@@ -74,5 +74,51 @@ each run is in the file named in the first column.
      - stopped, DRT-1231
      - 3224
 
+   * - `tile_eco1 <tile_eco1.rst>`_
+     - ewu_tile
+     - ECO, routed, extracted (sign-off)
+     - +0.085
+     - 0
+     - +1.7
+     - 0
+     - 0 router markers, DRC pass
+     - 3201
+   * - `top_r3 <top_r3.rst>`_
+     - ewu_top
+     - clock tree, repaired
+     - +4.6
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 2200 own
+   * - `top_r4 <top_r4.rst>`_
+     - ewu_top
+     - route, extracted
+     - +6.1
+     - 0
+     - +0.5
+     - 0
+     - 0 router markers
+     - not measured
+   * - `top_r4 <top_r4.rst>`_
+     - ewu_top
+     - timing ECO (sign-off)
+     - +12.2
+     - 0
+     - -2.7 (func), -12.9 (shift)
+     - 0
+     - 0 router markers, DRC pass
+     - 3097 own
+   * - `top_r4 <top_r4.rst>`_
+     - ewu_top
+     - hold ECO (flow figures)
+     - +6.5
+     - 0
+     - +9.8
+     - 0
+     - 0 router markers
+     - see runs/signoff.csv
+
 The bench runs that decided something are recorded in `bench_r1.rst
-<bench_r1.rst>`_.
+<bench_r1.rst>`_ and `bench_r2.rst <bench_r2.rst>`_.

@@ -46,6 +46,10 @@ follows the tree.
      - SLVT buffers
      - -33.7 ps
      - -7.3 / +4.0 ps
+   * - gates opened whenever the head is free (the fix below)
+     - SLVT buffers
+     - +4.6 ps, hold +24.6 ps at SS and +10.0 ps at FF
+     - -6.6 / +4.4 ps
 
 The selector put a 265-way fanout of each read slot bit on the output path,
 which the port's 350 ps cannot carry. Smaller gates leave less tree between

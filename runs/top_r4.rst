@@ -94,20 +94,30 @@ buffers in front of ``SI`` pins and stopped in detailed routing::
     [ERROR DRT-1231] Pin u_out_fifo.g_entry\[0\].beat_q\[27\]$_DFF_P_/D does not have access point
 
 on a net that it had not touched, so the stage went back to the round above.
-The second (``make ewu_top-eco2``, ``flow/ewu_top/eco2.tcl``) starts from the
-timing ECO's layout, buffers the 13 register inputs below 10 ps and the
-first flop of each of the top's chains three times, and on DRT-1231 drops
-the wires of the cell named in the log and routes again. Its detailed route
-went from 166 to 157 markers in its first two passes, which was too slow
-to sign it off in the same session.
+The second (``make ewu_top-eco2``, ``flow/ewu_top/eco2.tcl``) starts from
+the timing ECO's layout. It gives the scan inputs the shift multicycle,
+buffers the 13 register inputs below 10 ps, and puts three more buffers in
+front of the first flop of each of the top's chains, since shift mode counts
+their budget from an earlier mean arrival than this session's constraints
+show. On DRT-1231 it drops the wires of the cell named in the log and routes
+again. It added 22 buffers, and the detailed route went from 166 markers to 0
+in four passes (25 minutes, with a sign-off run sharing the cores), without
+meeting DRT-1231. Flow figures: setup +6.5 ps at SS, hold +9.8 ps at FF.
 
-Sign-off of the ECO layout
-==========================
+Sign-off of the ECO layouts
+===========================
 
-``signoff run signoff/ewu_top.toml --record`` on ``eco.odb`` and ``eco.gds``
-at commit 1770c63 passed 24 checks, among them routing, DRC, LVS,
-equivalence, RTL, gatesim, coverage, mutants, power, crossings, structure,
-grid and electrical. These stay open, each in ``signoff/pending``:
+``signoff run signoff/ewu_top.toml --record`` on the timing ECO's layout
+(``eco.odb``, commit d1e35b8) passed 26 checks, among them routing, DRC in
+257 of 1,281 windows, LVS, equivalence, RTL, gatesim, coverage, mutants,
+power, crossings, structure, grid and electrical, with setup +12.2 ps at SS.
+It left open hold in function at FF (-2.7 ps on the scan hop above) and in
+shift mode (-5.5 ps at SS, -8.8 ps at TT, -12.9 ps at FF, from ``scan_in[8]``,
+``scan_in[9]`` and ``scan_in[10]``), which the hold ECO closed: its slack
+check passes every item in both modes at every corner.
+
+The full run on the hold ECO's layout (``eco2.odb``, commit 87d42c1) is
+SIGNOFF OPEN: 27 checks pass, with setup +12.1 ps and hold +5.4 ps over both modes and every corner, DRC in 257 of 1,281 windows and power 176.8 mW with the sixteen tiles. These stay open, each in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -115,15 +125,6 @@ grid and electrical. These stay open, each in ``signoff/pending``:
    * - check
      - figure
      - cause
-   * - slack, hold in function at FF
-     - -2.7 ps, one endpoint
-     - the scan hop above
-   * - slack, hold in shift mode
-     - -5.5 ps at SS, -8.8 ps at TT, -12.9 ps at FF, from ``scan_in[8]``,
-       ``scan_in[9]`` and ``scan_in[10]``
-     - shift mode counts the scan inputs' budget from a mean arrival that
-       lies earlier than in function, and the flow times those inputs at
-       the functional period, which keeps hold repair off them
    * - clocks, slew at TT
      - 70.0 ps against 60 ps on 9 of 4,667 clock pins
      - far sinks of 25 um leaf clusters in the north skids
@@ -132,9 +133,9 @@ grid and electrical. These stay open, each in ``signoff/pending``:
      - confined to the row at y 564.3 um in the channel between the strip and
        row 0; every other 10 um band stays under 10 mV. In that band VSS has
        no M8 strap and no M7 to M8 vias, while VDD has one M8 strap there.
+       VDD drops 1.0% (7.1 mV).
 
-The own checks (``make check-all``) ran on the same layout: every one
-passes except the strip-to-row-0 skew at SS, -45.4 ps against the 40 ps
-budget (-19.5 ps at FF). The flow's estimate at the clock tree was -7.5 ps;
-with routed and extracted parasitics row 0 comes later and the strip
-earlier, so the strip's tap needs about 40 ps more delay at SS.
+The own checks (``make check-all``) ran on the same layouts: flat timing passes on all 60 boundaries (worst setup +17.7 ps at SS on a chain hop, worst hold +20.0 ps at FF from the strip into row 0), insertion is 464.3 to 558.3 ps at SS and skew 93.9 ps at SS and 54.0 ps at FF, and the strip-to-row-0 skew fails at SS with -45.4 ps against the 40 ps budget (-19.5 ps at FF). The
+flow's estimate of the strip against row 0 at the clock tree was -7.5 ps; with
+routed and extracted parasitics row 0 comes later and the strip earlier, so
+the strip's tap needs about 40 ps more delay at SS.
