@@ -83,7 +83,11 @@ chain, since scan mode bypasses them and they have no scan twin; the tile
 keeps +1.7 ps of hold and +0.085 ps of setup, less than the 6 ps of hold that
 it was to keep for flat timing; `make signoff` has not yet been run from a
 clean checkout, so the full rebuild is only shown stage by stage; and the
-route and views scripts of the two levels repeat each other.
+route, views and ECO scripts repeat each other between the levels and the
+two top ECO stages (the extraction and streaming tail, the locked
+legalization and the supply join, as `duplicates` lists them), since moving
+them into shared procedures of the flow library would rebuild every stage of
+both levels.
 
 ## Using the repository
 
