@@ -153,6 +153,191 @@ namespace eval ewu {
         report_clock_skew -hold >> build/$level/reports/$stage.skew.rpt
     }
 
+    # open a stage that has its clock tree
+    proc open_clocked {stage sdc} {
+        variable block_views
+        read_timing $block_views
+        open_stage $stage
+        set ::clock_tree_built 1
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+    }
+
+    # read one extraction at every corner
+    proc read_parasitics {stage} {
+        variable level
+        variable corners
+        foreach corner $corners {
+            read_spef -corner $corner build/$level/$stage.spef
+        }
+    }
+
+    # route globally within the level's own layers
+    proc route_global {} {
+        variable level
+        variable min_layer
+        variable clock_min_layer
+        variable top_layer
+        variable layer_adjustment
+        set out build/$level
+        set_routing_layers -signal $min_layer-$top_layer -clock $clock_min_layer-$top_layer
+        set_global_routing_layer_adjustment $min_layer-$top_layer $layer_adjustment
+        global_route -guide_file $out/route.guide -congestion_iterations 50 \
+            -congestion_report_file $out/reports/congestion.rpt -verbose
+        estimate_parasitics -global_routing
+        report_stage route_global
+    }
+
+    # Fill the rows before the detailed route, so that the decaps cannot come too close to a wire.
+    proc route_detailed {} {
+        variable level
+        variable fill_cells
+        set out build/$level
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+        say "router violations: [detailed_route_num_drvs]"
+        estimate_parasitics -global_routing
+        report_stage route
+        save_stage route
+    }
+
+    # note the master of every cell
+    proc masters {} {
+        set masters {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        return $masters
+    }
+
+    # Lock every cell that kept its master, so that only new and resized cells move in legalization.
+    proc legalize_changed {before} {
+        set block [ord::get_db_block]
+        set changed {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+                if {![$inst isFixed]} {
+                    $inst setPlacementStatus LOCKED
+                }
+            } else {
+                lappend changed $inst
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        return $changed
+    }
+
+    # drop the wires of these cells' nets
+    proc drop_wires {insts types} {
+        set dropped 0
+        foreach inst $insts {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in $types && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr dropped
+                }
+            }
+        }
+        return $dropped
+    }
+
+    # Route an ECO. The router can stop on a pin without an access point on a net that was not touched
+    # (DRT-1231), so the wires of every net on that pin's cell are dropped and the route runs again, up to
+    # four times. The error carries only its code, so the pin is read from the stage's log.
+    proc route_eco {stage} {
+        variable level
+        set block [ord::get_db_block]
+        for {set attempt 0} {1} {incr attempt} {
+            if {![catch {detailed_route -output_drc build/$level/reports/${stage}_drc.rpt -verbose 1} message]} {
+                break
+            }
+            set stream [open build/$level/logs/$stage.log]
+            set log [read $stream]
+            close $stream
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log]
+            if {$attempt >= 4 || ![llength $pins]} {
+                error $message
+            }
+            set name [lindex $pins end]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error $message
+            }
+            drop_wires [list $inst] {SIGNAL CLOCK}
+            say "$stage: routing again without the wires of [$inst getName]"
+        }
+        say "router violations: [detailed_route_num_drvs]"
+    }
+
+    # Join every cell to the supplies. global_connect passes over dont_touch cells, which the top's H-tree
+    # buffers are, so the flag is lifted for it.
+    proc join_supplies {} {
+        set held {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend held $inst
+            }
+        }
+        global_connect
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
+        return [llength $held]
+    }
+
+    # write the layout and netlists
+    proc write_layout {stage} {
+        variable level
+        variable fill_cells
+        variable tap_cell
+        set out build/$level
+        write_def $out/$stage.def
+        write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $out/$stage.v
+        write_verilog -include_pwr_gnd -remove_cells [list {*}$fill_cells $tap_cell] $out/${stage}_pg.v
+    }
+
+    # extract at each corner and report
+    proc extract {stage} {
+        variable level
+        variable rcx_rules
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef build/$level/$stage.spef
+        read_parasitics $stage
+        report_stage $stage
+        report_clock $stage
+    }
+
+    # stream out with the cells' own layouts
+    proc stream {stage} {
+        variable level
+        variable layer_map
+        variable tech_lef
+        variable cell_lefs
+        variable block_lefs
+        variable cell_gds
+        variable block_gds
+        variable top
+        set out build/$level
+        say "writing $out/$stage.gds"
+        exec klayout -b -r scripts/def2gds.py -rd tech=$layer_map \
+            -rd lefs=[join [list $tech_lef {*}$cell_lefs {*}$block_lefs]] \
+            -rd gds=[join [list {*}$cell_gds {*}$block_gds]] \
+            -rd design=$top -rd def_file=$out/$stage.def -rd out=$out/$stage.gds >@ stdout 2>@ stderr
+    }
+
 }
 
 # bit names of a port bus
