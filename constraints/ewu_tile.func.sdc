@@ -15,11 +15,12 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports {north_bc_in[74]}]
 
 # drivers and loads
-# The timing views are written without a driver, because write_timing_model would fold it into every arc.
+# The timing views are written without a driver or a load, because write_timing_model would fold the
+# driver into every arc and count the load a second time in every clock-to-output table.
 if {![info exists ::ewu_views] || !$::ewu_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 4 [all_outputs]
 }
-set_load 4 [all_outputs]
 
 # budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

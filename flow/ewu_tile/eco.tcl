@@ -7,25 +7,16 @@ set_thread_count $ewu::threads
 set out [ewu::build_dir]
 
 # routed tile with its own extraction
-ewu::read_timing
-ewu::open_stage final
-set ::clock_tree_built 1
-read_sdc $ewu::flow_sdc
-set_propagated_clock [all_clocks]
+ewu::open_clocked final $ewu::flow_sdc
 ewu::set_parasitics
 ewu::set_dont_use_cells
-foreach corner $ewu::corners {
-    read_spef -corner $corner $out/final.spef
-}
+ewu::read_parasitics final
 ewu::report_stage eco_start
 set block [ord::get_db_block]
 
 # note every cell and its master
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [ewu::masters]
 set_routing_layers -signal $ewu::min_layer-$ewu::top_layer -clock $ewu::clock_min_layer-$ewu::top_layer
 global_route -start_incremental
 
@@ -70,11 +61,12 @@ foreach cell [get_cells -filter "ref_name=~BUF*"] {
     replace_cell $cell BUFx12f_ASAP7_75t_$flavour
 }
 
-# repair what is left
-repair_timing -setup -setup_margin $ewu::setup_margin -max_utilization $ewu::max_utilization
+# Repair what is left to 3 ps, since rerouting took 2.5 ps of setup at SS from the first ECO.
+repair_timing -setup -setup_margin [expr {$ewu::setup_margin + 3}] -max_utilization $ewu::max_utilization
 
 # Keep hold buffers off the port nets, where they would sit in front of a crossing's own buffer and eat its budget.
-# Repair to 2 ps above the tile's margin, so that the rerouted nets still leave it.
+# Repair to 8 ps above the tile's margin: rerouting the repaired nets took 6.4 ps of hold at FF from the first
+# ECO, and flat timing read a tile's own paths 2.5 ps worse than the tile alone.
 set port_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -85,59 +77,24 @@ foreach bterm [$block getBTerms] {
 }
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin [expr {$ewu::hold_margin + 2}] -max_utilization $ewu::max_utilization
+repair_timing -hold -hold_margin [expr {$ewu::hold_margin + 8}] -max_utilization $ewu::max_utilization
 unset_dont_use $slvt_cells
 foreach net $port_nets {
     $net setDoNotTouch 0
 }
 ewu::report_stage eco_sized
 
-# Lock every cell that kept its master, so that only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {![$inst isFixed]} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+# legalize the new and resized cells only
+set changed [ewu::legalize_changed $before]
 ewu::say "eco: [llength $changed] cells added or resized"
 
-# Drop the wires of every net on a changed cell. The resizer has already dropped those of the nets it edited.
-set rerouted {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set rerouted [$net getName] 1
-    }
-}
-
-# The router stopped on alpha[23]/SI with DRT-1231 (no access point) while the old wire of its untouched net stayed.
-set scan_net [$block findNet _198_]
-odb::dbWire_destroy [$scan_net getWire]
-dict set rerouted [$scan_net getName] 1
-ewu::say "eco: [dict size $rerouted] nets to route again"
-
+# Drop the wires of every signal net on a changed cell. The resizer has already dropped those of the nets it edited.
+set rerouted [ewu::drop_wires $changed SIGNAL]
+ewu::say "eco: $rerouted more nets to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
-# detailed route
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-ewu::say "router violations: [detailed_route_num_drvs]"
+# detailed route, again where the router finds a pin without an access point
+ewu::route_eco eco
 
 # fill and join the supplies
 filler_placement $ewu::fill_cells
@@ -147,25 +104,10 @@ global_connect
 set_case_analysis 0 [get_ports {north_bc_in[74]}]
 
 # Write the layout and the database before extraction, which drops the router's patches.
-write_def $out/eco.def
-write_verilog -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $out/eco.v
-write_verilog -include_pwr_gnd -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $out/eco_pg.v
+ewu::write_layout eco
 ewu::save_stage eco
 
-# extract at each corner and report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $ewu::rcx_rules
-write_spef $out/eco.spef
-foreach corner $ewu::corners {
-    read_spef -corner $corner $out/eco.spef
-}
-ewu::report_stage eco
-ewu::report_clock eco
+# extract, report and stream out
+ewu::extract eco
 write_sdc -no_timestamp $out/eco.sdc
-
-# stream out with the cells' own layouts
-ewu::say "writing $out/eco.gds"
-exec klayout -b -r scripts/def2gds.py -rd tech=$ewu::layer_map \
-    -rd lefs=[join [list $ewu::tech_lef {*}$ewu::cell_lefs {*}$ewu::block_lefs]] \
-    -rd gds=[join [list {*}$ewu::cell_gds {*}$ewu::block_gds]] \
-    -rd design=$ewu::top -rd def_file=$out/eco.def -rd out=$out/eco.gds >@ stdout 2>@ stderr
+ewu::stream eco
