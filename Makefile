@@ -90,15 +90,23 @@ $(TOP)/synth.v: $(TOP_RTL) $(TILE)/ewu_tile_ss.lib FORCE
 $(eval $(call stage,ewu_top,floorplan,$(TOP)/floorplan.odb,$(TOP)/synth.v $(TILE_VIEWS) $(TOP_SDC) scripts/port_buffers.tcl scripts/scan_swap.tcl))
 $(eval $(call stage,ewu_top,pdn,$(TOP)/pdn.odb,$(TOP)/floorplan.odb))
 $(eval $(call stage,ewu_top,place,$(TOP)/place.odb,$(TOP)/pdn.odb $(TOP_SDC) scripts/port_buffers.tcl scripts/scan_stitch.tcl))
-$(eval $(call stage,ewu_top,cts,$(TOP)/cts.odb,$(TOP)/place.odb $(TOP_SDC)))
+$(eval $(call stage,ewu_top,cts,$(TOP)/cts.odb,$(TOP)/place.odb $(TOP_SDC) flow/ewu_top/clock.tcl))
 $(eval $(call stage,ewu_top,route,$(TOP)/route.odb,$(TOP)/cts.odb $(TOP_SDC)))
 $(eval $(call stage,ewu_top,views,$(TOP)/final.odb,$(TOP)/route.odb $(TOP_SDC)))
-$(eval $(call stage,ewu_top,eco,$(TOP)/eco.odb,$(TOP)/final.odb $(TOP_SDC)))
-$(eval $(call stage,ewu_top,eco2,$(TOP)/eco2.odb,$(TOP)/eco.odb $(TOP_SDC)))
+$(eval $(call stage,ewu_top,eco,$(TOP)/eco.odb,$(TOP)/final.odb $(TOP_SDC) $(TOP)/reports/strip_offset.txt flow/ewu_top/clock.tcl))
 $(eval $(call picture,ewu_top,place))
 $(eval $(call picture,ewu_top,eco))
 
-.PHONY: ewu_top-synth ewu_top-floorplan ewu_top-place ewu_top-cts ewu_top-route ewu_top-finish ewu_top-eco ewu_top-eco2
+# The strip's offset from row 0 at each corner, in flat timing of the routed top and the tile, for the ECO.
+STRIP_OFFSET_FLAT := EWU_CHECK_TOP_NETLIST=$(TOP)/final.v EWU_CHECK_TOP_SPEF=$(TOP)/final.spef \
+    EWU_CHECK_TILE_NETLIST=$(TILE)/$(TILE_VIEWS_FROM).v EWU_CHECK_TILE_SPEF=$(TILE)/$(TILE_VIEWS_FROM).spef
+$(TOP)/reports/strip_offset.txt: $(TOP)/final.odb $(TILE)/$(TILE_VIEWS_FROM).odb FORCE
+	@$(RERUN) $@ $(TOP)/logs/strip_offset.log $(TOP)/final.odb $(TILE)/$(TILE_VIEWS_FROM).odb $(FLOW) \
+	    flow/ewu_top/strip_offset.tcl scripts/checks/flat_design.tcl scripts/checks/common.tcl constraints/ewu_top.func.sdc -- \
+	    bash -c 'rm -f $@; for corner in ss ff; do env $(STRIP_OFFSET_FLAT) EWU_CORNER=$$corner EWU_OUTPUT=$@ \
+	        sta -no_splash -exit -threads 4 flow/ewu_top/strip_offset.tcl || exit 1; done'
+
+.PHONY: ewu_top-synth ewu_top-floorplan ewu_top-place ewu_top-cts ewu_top-route ewu_top-finish ewu_top-eco
 ewu_top-synth: $(TOP)/synth.v
 ewu_top-floorplan: $(TOP)/pdn.odb
 ewu_top-place: $(TOP)/place.odb $(TOP)/place.png
@@ -106,7 +114,6 @@ ewu_top-cts: $(TOP)/cts.odb
 ewu_top-route: $(TOP)/route.odb
 ewu_top-finish: $(TOP)/final.odb
 ewu_top-eco: $(TOP)/eco.odb
-ewu_top-eco2: $(TOP)/eco2.odb
 
 # The top's bump feed points for the IR drop, from its power grid, committed under signoff/.
 .PHONY: bumps
@@ -132,16 +139,35 @@ test:
 	$(SIGNOFF) signoff/ewu_tile.toml --only lock,design,bench --out build/signoff/ewu_tile.ci
 	$(SIGNOFF) signoff/ewu_top.toml --only lock,design,bench --out build/signoff/ewu_top.ci
 
-# every level and the own checks, failing at the end if any of them failed
-signoff: $(TILE)/eco.odb $(TOP)/eco2.odb
+# Every level and the own checks, failing at the end if any of them failed. Each level's run notes its
+# exit status, so that with make -j the tile's run goes on while the top is built.
+.PHONY: signoff-ewu_tile signoff-ewu_top
+signoff-ewu_tile: $(TILE)/eco.odb
+	@mkdir -p build/signoff
+	$(SIGNOFF) signoff/ewu_tile.toml > build/signoff/ewu_tile.out 2>&1; echo $$? > build/signoff/ewu_tile.status
+	@tail -1 build/signoff/ewu_tile.out
+signoff-ewu_top: $(TOP)/eco.odb
+	@mkdir -p build/signoff
+	$(SIGNOFF) signoff/ewu_top.toml > build/signoff/ewu_top.out 2>&1; echo $$? > build/signoff/ewu_top.status
+	@tail -1 build/signoff/ewu_top.out
+signoff: signoff-ewu_tile signoff-ewu_top
 	status=0; \
-	$(SIGNOFF) signoff/ewu_tile.toml || status=1; \
-	$(SIGNOFF) signoff/ewu_top.toml || status=1; \
 	$(MAKE) check-all || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-views || status=1; \
+	for level in ewu_tile ewu_top; do \
+	    [[ $$(cat build/signoff/$$level.status) == 0 ]] || { echo "signoff: $$level failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # own checks
 -include checks.mk
+
+# proofs, outside CI
+-include formal/prove.mk
+
+# hand-off views and their check
+-include handoff.mk
 
 # continuous integration, the README's test command
 .PHONY: ci

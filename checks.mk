@@ -6,8 +6,8 @@ CHECK_STA := sta -no_splash -exit -threads 4
 CHECK_EXPECT := scripts/checks/expect_fail.sh
 
 # find the latest databases
-check_latest = $(firstword $(foreach stage,eco2 eco final route cts place,$(if $(wildcard build/$(1)/$(stage).odb),$(stage))))
-check_tree = $(filter eco2 eco final route cts,$(1))
+check_latest = $(firstword $(foreach stage,eco final route cts place,$(if $(wildcard build/$(1)/$(stage).odb),$(stage))))
+check_tree = $(filter eco final route cts,$(1))
 
 CHECK_TILE_STAGE ?= $(call check_latest,ewu_tile)
 CHECK_TOP_STAGE ?= $(call check_latest,ewu_top)
@@ -17,11 +17,11 @@ CHECK_FLOORPLAN_TILE_DB ?= build/ewu_tile/place.odb
 CHECK_FLOORPLAN_TOP_DB ?= build/ewu_top/place.odb
 
 # Flat runs read the routed netlists and extracted parasitics, or else an estimate exported from the latest stage.
-check_routed = $(filter eco2 eco final,$(1))
+check_routed = $(filter eco final,$(1))
 check_export_base = $(CHECKS)/export/$(1)_$(2)
 check_netlist = $(if $(call check_routed,$(2)),build/$(1)/$(2).v,$(call check_export_base,$(1),$(2)).v)
 check_spef = $(if $(call check_routed,$(2)),build/$(1)/$(2).spef,$(call check_export_base,$(1),$(2)).spef)
-CHECK_SOURCE = $(if $(filter-out eco2 eco final,$(CHECK_TILE_STAGE) $(CHECK_TOP_STAGE)),estimate from the tile's $(CHECK_TILE_STAGE) and the top's $(CHECK_TOP_STAGE) stage,extracted parasitics)
+CHECK_SOURCE = $(if $(filter-out eco final,$(CHECK_TILE_STAGE) $(CHECK_TOP_STAGE)),estimate from the tile's $(CHECK_TILE_STAGE) and the top's $(CHECK_TOP_STAGE) stage,extracted parasitics)
 
 CHECK_TILE_SPEF ?= $(call check_spef,ewu_tile,$(CHECK_TILE_STAGE))
 CHECK_TOP_SPEF ?= $(call check_spef,ewu_top,$(CHECK_TOP_STAGE))
@@ -30,10 +30,19 @@ CHECK_FLAT = EWU_CHECK_TILE_NETLIST=$(call check_netlist,ewu_tile,$(CHECK_TILE_S
     EWU_CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) EWU_CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
     EWU_CHECK_SOURCE="$(CHECK_SOURCE)"
 
+# Flat timing reads the netlists as named here, so that both can be pointed at a copy of the layouts.
+CHECK_TILE_NETLIST ?= $(call check_netlist,ewu_tile,$(CHECK_TILE_STAGE))
+CHECK_TOP_NETLIST ?= $(call check_netlist,ewu_top,$(CHECK_TOP_STAGE))
+CHECK_FLAT_TIMING = env EWU_CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) EWU_CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+    EWU_CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) EWU_CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) EWU_CHECK_SOURCE="$(CHECK_SOURCE)"
+
 # export a level: $(call check_export,LEVEL,STAGE,DATABASE)
 check_export = env EWU_CHECK_LEVEL=$(1) EWU_CHECK_STAGE=$(2) EWU_CHECK_DB=$(3) \
     EWU_CHECK_OUTPUT=$(call check_export_base,$(1),$(2)) $(CHECK_OPENROAD) scripts/checks/export.tcl \
     | grep --line-buffered -E '^(export|  )'
+
+# export a level for flat timing only where its stage has no extraction
+check_flat_export = $(if $(call check_routed,$(2)),,$(call check_export,$(1),$(2),$(3)))
 
 # check a floorplan: $(call check_floorplan,LEVEL,DATABASE,PARTS)
 check_floorplan_run = env EWU_CHECK_LEVEL=$(1) EWU_CHECK_DB=$(2) $(if $(3),EWU_CHECK_NAME=check-utilization EWU_CHECK_PARTS="$(3)") \
@@ -89,16 +98,21 @@ check-clock:
 	        $(CHECK_STA) scripts/checks/clock.tcl | grep --line-buffered -E '^(check-|  )' || status=1; \
 	done; exit $$status
 
+# Flat timing runs at both corners in both modes, and each run is a check of its own.
 check-flat-timing:
 	@$(call check_tools,check-flat-timing,openroad sta)
 	@$(call check_need_trees,check-flat-timing)
-	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
-	@$(call check_export,ewu_top,$(CHECK_TOP_STAGE),$(CHECK_TOP_DB))
+	@$(call check_flat_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
+	@$(call check_flat_export,ewu_top,$(CHECK_TOP_STAGE),$(CHECK_TOP_DB))
 	@mkdir -p $(CHECKS)/flat_timing
-	@status=0; for corner in ss ff; do \
-	    env $(CHECK_FLAT) EWU_CHECK_CORNER=$$corner EWU_CHECK_REPORT=$(CHECKS)/flat_timing/$$corner.rpt \
-	        $(CHECK_STA) scripts/checks/flat_timing.tcl | grep --line-buffered -E '^(check-|  )' || status=1; \
-	done; exit $$status
+	@rm -f $(CHECKS)/flat_timing/*.rpt
+	@failed=""; for corner in ss ff; do for mode in func shift; do \
+	    $(CHECK_FLAT_TIMING) EWU_CHECK_CORNER=$$corner EWU_CHECK_MODE=$$mode \
+	        EWU_CHECK_REPORT=$(CHECKS)/flat_timing/$${corner}_$$mode.rpt \
+	        $(CHECK_STA) scripts/checks/flat_timing.tcl | grep --line-buffered -E '^(check-|  )' || failed="$$failed $${corner}_$$mode"; \
+	done; done; \
+	if [[ -n "$$failed" ]]; then echo "check-flat-timing: FAIL ($${failed# })"; exit 1; fi; \
+	echo "check-flat-timing: PASS"
 
 # shift the tile, then the flat top
 check-scan-shift:
@@ -167,16 +181,16 @@ check-clock-selftest:
 	    env $(CHECK_FLAT) EWU_CHECK_TOP_SPEF=$(SELFTEST)/clock/top_slow_fabric_clk.spef EWU_CHECK_CORNER=ss \
 	    EWU_CHECK_REPORT=$(SELFTEST)/clock/ss.txt $(CHECK_STA) scripts/checks/clock.tcl
 
-# slow the chain hop inside the tile
+# make every net of the tile three times heavier
 check-flat-timing-selftest:
 	@$(call check_need_trees,check-flat-timing-selftest)
-	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
-	@$(call check_export,ewu_top,$(CHECK_TOP_STAGE),$(CHECK_TOP_DB))
-	@python3 scripts/checks/bad_inputs.py slow-nets $(call check_spef,ewu_tile,$(CHECK_TILE_STAGE)) \
-	    $(SELFTEST)/flat_timing/tile_slow_chain.spef port_out_north_max_out 20000
-	@$(CHECK_EXPECT) 'setup slack .*chain hop' $(SELFTEST)/flat_timing/ss.log -- \
-	    env $(CHECK_FLAT) EWU_CHECK_TILE_SPEF=$(SELFTEST)/flat_timing/tile_slow_chain.spef EWU_CHECK_CORNER=ss \
-	    EWU_CHECK_REPORT=$(SELFTEST)/flat_timing/ss.rpt $(CHECK_STA) scripts/checks/flat_timing.tcl
+	@$(call check_flat_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))
+	@$(call check_flat_export,ewu_top,$(CHECK_TOP_STAGE),$(CHECK_TOP_DB))
+	@python3 scripts/checks/bad_inputs.py heavy-nets $(CHECK_TILE_SPEF) $(SELFTEST)/flat_timing/tile_heavy.spef . 3
+	@$(CHECK_EXPECT) 'setup slack .* \(inside the tile\)' $(SELFTEST)/flat_timing/ss_func.log -- \
+	    $(CHECK_FLAT_TIMING) EWU_CHECK_TILE_SPEF=$(SELFTEST)/flat_timing/tile_heavy.spef \
+	    EWU_CHECK_CORNER=ss EWU_CHECK_MODE=func EWU_CHECK_REPORT=$(SELFTEST)/flat_timing/ss_func.rpt \
+	    $(CHECK_STA) scripts/checks/flat_timing.tcl
 
 check-scan-shift-selftest:
 	@$(call check_export,ewu_tile,$(CHECK_TILE_STAGE),$(CHECK_TILE_DB))

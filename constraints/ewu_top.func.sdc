@@ -79,5 +79,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[10]}]
 
 # With scan_en held low no flop takes its scan input and the scan outputs carry nothing, so scan_in and
 # scan_out have no functional path. The return path up a column is longer than one functional cycle.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The flow's constraints time these ports at the shift rate instead, and set ewu_scan_at_shift_rate first.
+if {![info exists ::ewu_scan_at_shift_rate]} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+}

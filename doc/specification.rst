@@ -717,7 +717,12 @@ between the levels, because their drops add.
 Scan and clock gating
 =====================
 
-Every flop is a scan flop except the first flop of each synchronizer. There
+Every flop is a scan flop except the first flop of each synchronizer and the
+second flop of each reset synchronizer. The reset synchronizers' flops must
+assert asynchronously, ASAP7 has no scan flop with an asynchronous reset, and
+in shift and capture ``scan_mode`` bypasses the synchronizer's output, so no
+scan pattern could load or observe the second flop. Its function is covered by
+the testbench's reset runs and the four-state reset simulation instead. There
 are 11 chains.
 
 .. list-table::

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/ewu_top/synth.v"
-odb = "build/ewu_top/eco2.odb"
-gds = "build/ewu_top/eco2.gds"
+odb = "build/ewu_top/eco.odb"
+gds = "build/ewu_top/eco.gds"
 
 [[mode]]
 name = "func"

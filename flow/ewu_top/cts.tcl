@@ -5,6 +5,7 @@ source flow/lib.tcl
 source flow/ewu_top/setup.tcl
 set_thread_count $ewu::threads
 set out [ewu::build_dir]
+source flow/ewu_top/clock.tcl
 
 ewu::read_timing $ewu::block_views
 ewu::open_stage place
@@ -18,59 +19,6 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $ewu::htree_buffer]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-# Measure the strip's mean clock arrival and row 0's registers at one corner. Row 0 counts from its
-# clock pins plus the midpoint of the tile view's clock tree paths, since the tile is a block here.
-proc strip_and_row0 {corner} {
-    set stream [open [string map [list CORNER $corner] [lindex $ewu::block_views 0]]]
-    set view [read $stream]
-    close $stream
-    set inside 0.0
-    foreach type {min max} {
-        regexp [format {%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $type] $view -> value
-        set inside [expr {$inside + $value / 2}]
-    }
-    set strip [mean_clock_arrival core_clk $corner]
-    set arrivals {}
-    foreach pin [get_pins {u_tile_c*_r0/core_clk}] {
-        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        lappend arrivals [sta::time_sta_ui [dict get $times core_clk $corner]]
-    }
-    set row0 [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
-    return [list $strip $row0]
-}
-
-# compare the strip with row 0 at each corner
-proc report_strip {stage} {
-    set summary [open build/$ewu::level/reports/$stage.summary a]
-    foreach corner $ewu::corners {
-        lassign [strip_and_row0 $corner] strip row0
-        set line [format "%s %s strip_mean %.1f row0_mean %.1f strip_minus_row0 %.1f" \
-            $stage $corner $strip $row0 [expr {$strip - $row0}]]
-        puts $summary $line
-        ewu::say $line
-    }
-    close $summary
-}
-
-# Add a clock buffer at a place in um, fed from a net, and move the given loads onto its output.
-proc clock_buffer {name x y input loads} {
-    global block dbu buffer_master site_width row_height
-    set inst [odb::dbInst_create $block $buffer_master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach load $loads {
-        $load disconnect
-        $load connect $output
-    }
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    set left [expr {$site_width * round(($x * $dbu - [$buffer_master getWidth] / 2.0) / $site_width)}]
-    set bottom [expr {$row_height * round(($y * $dbu - $row_height / 2.0) / $row_height)}]
-    $inst setLocation [expr {int($left)}] [expr {int($bottom)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
 
 # take the tile clock pins off the clock net
 set root [[$block findBTerm core_clk] getNet]
@@ -87,10 +35,12 @@ unset_dont_use $slvt_cells
 
 # Build the strip's trees from the clock ports through every clock gate, as the tile builds its own.
 # This runs before the H-tree exists, so that the tree builder balances the gated branches and never
-# buffers the trunk again. Leaf clusters stay within 25 um, since the strip's wider ones left 134 ps of
-# clock slew at TT on their far sinks.
+# buffers the trunk again. Leaf clusters of up to 20 sinks within 25 um left 70 ps of clock slew at TT
+# on the far sinks of the north skids, so the clusters hold at most 10 sinks within 15 um, the leaves
+# are BUFx8 or larger, and the tree is built for the slew limit at SS.
+configure_cts_characterization -max_slew $ewu::clock_slew_target
 clock_tree_synthesis -root_buf $ewu::cts_root -buf_list $ewu::cts_buffers -sink_clustering_enable \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 25
+    -sink_clustering_size 10 -sink_clustering_max_diameter 15 -sink_clustering_buffer $ewu::cts_leaf_buffer
 set strip_roots [$root getITerms]
 
 # Tile rows sit one pitch apart below the strip, and every leaf sits where the column channel
@@ -273,6 +223,7 @@ estimate_parasitics -placement
 ewu::report_stage cts_tree
 ewu::report_clock cts_tree
 report_strip cts_tree
+clock_pin_slew cts_tree
 
 # repair setup, where SLVT may serve, then hold with LVT buffers
 unset_dont_use $slvt_cells
@@ -288,23 +239,13 @@ unset_dont_touch $broadcast
 detailed_placement
 check_placement -verbose
 
-# Join the new cells to the supplies. global_connect passes over dont_touch cells, which the H-tree's are,
-# so the flag is lifted for it.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend held $inst
-    }
-}
-global_connect
-foreach inst $held {
-    $inst setDoNotTouch 1
-}
+# join the new cells to the supplies
+ewu::join_supplies
 
 # report and save
 estimate_parasitics -placement
 ewu::report_stage cts
 ewu::report_clock cts
 report_strip cts
+clock_pin_slew cts
 ewu::save_stage cts

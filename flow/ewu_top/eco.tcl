@@ -5,30 +5,158 @@ source flow/lib.tcl
 source flow/ewu_top/setup.tcl
 set_thread_count $ewu::threads
 set out [ewu::build_dir]
+source flow/ewu_top/clock.tcl
 
 # routed top with its own extraction
-ewu::read_timing $ewu::block_views
-ewu::open_stage final
-set ::clock_tree_built 1
-read_sdc $ewu::flow_sdc
-set_propagated_clock [all_clocks]
+ewu::open_clocked final $ewu::flow_sdc
 ewu::set_parasitics
 ewu::set_dont_use_cells
-foreach corner $ewu::corners {
-    read_spef -corner $corner $out/final.spef
-}
-
+ewu::read_parasitics final
 ewu::report_stage eco_start
+report_strip eco_start
+clock_pin_slew eco_start
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $ewu::cts_leaf_buffer]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # note every cell and its master
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [ewu::masters]
 set_routing_layers -signal $ewu::min_layer-$ewu::top_layer -clock $ewu::clock_min_layer-$ewu::top_layer
 global_route -start_incremental
+
+# Delay the strip's tap until the strip and row 0 are clocked nearest together at both corners. The
+# offsets come from flat timing of the routed top and the routed tile, since the tile's timing view
+# misplaces row 0's registers by up to 30 ps. Each delay buffer's share is read here at each corner.
+set stream [open $out/reports/strip_offset.txt]
+set flat {}
+foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+) strip_minus_row0 ([-0-9.]+)$} $line -> corner offset]} {
+        dict set flat $corner $offset
+    }
+}
+close $stream
+foreach corner $ewu::corners {
+    if {![dict exists $flat $corner]} {
+        error "eco: $out/reports/strip_offset.txt has no offset for $corner"
+    }
+}
+proc strip_means {} {
+    set means {}
+    foreach corner $ewu::corners {
+        dict set means $corner [mean_clock_arrival core_clk $corner]
+    }
+    return $means
+}
+proc worst_offset {flat start means} {
+    set worst 0.0
+    dict for {corner offset} $flat {
+        set moved [expr {$offset + [dict get $means $corner] - [dict get $start $corner]}]
+        set worst [expr {max($worst, abs($moved))}]
+    }
+    return $worst
+}
+set start [strip_means]
+set worst [worst_offset $flat $start $start]
+set tap [[$block findInst clock_strip_tap] findITerm A]
+set delay_master [[ord::get_db] findMaster $ewu::strip_delay_buffer]
+set delays 0
+while {$delays < 6} {
+    set name clock_strip_eco_$delays
+    set feed [$tap getNet]
+    lassign [[$tap getInst] getLocation] x y
+    set buffer [clock_buffer $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $feed [list $tap] $delay_master]
+    set delayed [$tap getNet]
+    $buffer setDoNotTouch 1
+    set trial [worst_offset $flat $start [strip_means]]
+    if {$trial >= $worst} {
+        set tap_cell [$tap getInst]
+        set feed_held [$feed isDoNotTouch]
+        foreach object [list $tap_cell $buffer $feed $delayed] {
+            $object setDoNotTouch 0
+        }
+        $tap disconnect
+        odb::dbInst_destroy $buffer
+        $tap connect $feed
+        odb::dbNet_destroy $delayed
+        $tap_cell setDoNotTouch 1
+        $feed setDoNotTouch $feed_held
+        break
+    }
+    set worst $trial
+    incr delays
+}
+set means [strip_means]
+foreach corner $ewu::corners {
+    set moved [expr {[dict get $flat $corner] + [dict get $means $corner] - [dict get $start $corner]}]
+    ewu::say [format "eco: strip tap with %d delay buffers, %s flat offset %.1f ps from %.1f ps" \
+        $delays $corner $moved [dict get $flat $corner]]
+}
+
+# Size up each clock buffer that drives a clock pin beyond the slew target at SS.
+set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sized 0
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
+            continue
+        }
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set step [lsearch $ladder [[[$driver getInst] getMaster] getName]]
+        if {$step >= 0 && $step < [llength $ladder] - 1} {
+            dict set drivers [[$driver getInst] getName] [lindex $ladder [expr {$step + 1}]]
+        }
+    }
+    if {![dict size $drivers]} {
+        break
+    }
+    dict for {cell master} $drivers {
+        set inst [$block findInst $cell]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $cell $master
+        $inst setDoNotTouch $held
+        incr sized
+    }
+}
+ewu::say "eco: $sized clock buffers sized up for the clock pin slew"
+
+# A register that the tree still reaches over a long wire gets a leaf buffer of its own beside its clock
+# pin. The tiles' clock pins stay on the H-tree's leaves.
+set repeaters 0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
+        continue
+    }
+    set sink [sta::sta_to_db_inst [$pin instance]]
+    if {[[$sink getMaster] isBlock]} {
+        continue
+    }
+    lassign [$sink getLocation] x y
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $ewu::clock_far_wire * $dbu} {
+        continue
+    }
+    set name clock_eco_leaf_$repeaters
+    set leaf [clock_buffer $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net [list [sta::sta_to_db_pin $pin]]]
+    $leaf setDoNotTouch 1
+    incr repeaters
+}
+ewu::say "eco: $repeaters leaf buffers beside far clock pins"
+clock_pin_slew eco_clock
 
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
 # where SLVT may serve.
@@ -56,7 +184,8 @@ for {set round 0} {$round < 6} {incr round} {
         break
     }
     foreach name $late {
-        insert_buffer -buffer_cell $ewu::buffer_cell -load_pins [get_pins $name] -buffer_name eco_hold_[incr inserted]
+        insert_buffer -buffer_cell $ewu::buffer_cell -load_pins [get_pins $name] -buffer_name eco_hold_[incr inserted] \
+            -net_name eco_hold_${inserted}_net
     }
     ewu::say "eco: round $round, [llength $late] hold endpoints below the margin"
 }
@@ -65,80 +194,33 @@ unset_dont_use $slvt_cells
 ewu::say "eco: $inserted hold buffers in front of pins"
 ewu::report_stage eco_sized
 
-# Lock every cell that kept its master, so that only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {![$inst isFixed]} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+# legalize the new and resized cells only
+set changed [ewu::legalize_changed $before]
 ewu::say "eco: [llength $changed] cells added or resized"
 
-# Drop the wires of every net on a changed cell. The resizer has already dropped those of the nets it edited.
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-}
+# Drop the wires of every net on a changed cell, clock nets included. The resizer has already dropped
+# those of the nets it edited.
+set rerouted [ewu::drop_wires $changed {SIGNAL CLOCK}]
 ewu::say "eco: $rerouted more nets to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
-# Route, then fill, since fillers placed ahead of the router on a routed block leave it too little room.
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-ewu::say "router violations: [detailed_route_num_drvs]"
+# detailed route, again where the router finds a pin without an access point
+ewu::route_eco eco
+
+# Fill after routing, since fillers placed ahead of the router on a routed block leave it too little room.
 filler_placement $ewu::fill_cells
 
-# Join every cell to the supplies. global_connect passes over dont_touch cells, which the H-tree's are,
-# so the flag is lifted for it.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend held $inst
-    }
-}
-global_connect
-foreach inst $held {
-    $inst setDoNotTouch 1
-}
-ewu::say "eco: [llength $held] dont_touch cells joined to the supplies"
+# join every cell to the supplies
+set held [ewu::join_supplies]
+ewu::say "eco: $held dont_touch cells joined to the supplies"
 
 # Write the layout and the database before extraction, which drops the router's patches.
-write_def $out/eco.def
-write_verilog -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $out/eco.v
-write_verilog -include_pwr_gnd -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $out/eco_pg.v
+ewu::write_layout eco
 ewu::save_stage eco
 
-# extract at each corner and report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $ewu::rcx_rules
-write_spef $out/eco.spef
-foreach corner $ewu::corners {
-    read_spef -corner $corner $out/eco.spef
-}
-ewu::report_stage eco
-ewu::report_clock eco
+# extract, report and stream out
+ewu::extract eco
+report_strip eco
+clock_pin_slew eco
 write_sdc -no_timestamp $out/eco.sdc
-
-# stream out with the cells' own layouts
-ewu::say "writing $out/eco.gds"
-exec klayout -b -r scripts/def2gds.py -rd tech=$ewu::layer_map \
-    -rd lefs=[join [list $ewu::tech_lef {*}$ewu::cell_lefs {*}$ewu::block_lefs]] \
-    -rd gds=[join [list {*}$ewu::cell_gds {*}$ewu::block_gds]] \
-    -rd design=$ewu::top -rd def_file=$out/eco.def -rd out=$out/eco.gds >@ stdout 2>@ stderr
+ewu::stream eco

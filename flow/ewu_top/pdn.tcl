@@ -39,9 +39,12 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $ewu::m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $ewu::m9_cut_pitch
 
-# tiles, whose M6 straps are their supply pins
+# Tiles, whose M6 straps are their supply pins. The core grid stops at this grid's halo, and a rail that
+# lies on that edge gets no via, so the halo ends half a row short of the rows above and below each tile.
+set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set halo_y [expr {$ewu::tile_halo - $row_height / 2}]
 define_pdn_grid -name tiles -macro -cells $ewu::block_cell -voltage_domains CORE \
-    -halo [list $ewu::tile_halo $ewu::tile_halo $ewu::tile_halo $ewu::tile_halo]
+    -halo [list $ewu::tile_halo $halo_y $ewu::tile_halo $halo_y]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $ewu::m7_cut_pitch
 pdngen
 
@@ -49,4 +52,108 @@ pdngen
 foreach net {VDD VSS} {
     check_power_grid -floorplanning -net $net
 }
+
+# Find the strip and the channels from the tiles, and check by query that every rail in them has a via
+# at each crossing strap of its net, and that both supplies run M6 straps through each of them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $ewu::block_cell} {
+        lappend tiles [$inst getBBox]
+    }
+}
+set core [$block getCoreArea]
+set lefts [lsort -integer -unique [lmap box $tiles {$box xMin}]]
+set rights [lsort -integer -unique [lmap box $tiles {$box xMax}]]
+set bottoms [lsort -integer -unique [lmap box $tiles {$box yMin}]]
+set tops [lsort -integer -unique [lmap box $tiles {$box yMax}]]
+set channels [list strip [list [$core xMin] [lindex $tops end] [$core xMax] [$core yMax]]]
+for {set index 1} {$index < [llength $bottoms]} {incr index} {
+    lappend channels "row channel $index" [list [$core xMin] [lindex $tops [expr {$index - 1}]] [$core xMax] [lindex $bottoms $index]]
+}
+lappend channels "column channel" [list [lindex $rights 0] [$core yMin] [lindex $lefts end] [lindex $tops end]]
+
+set faults 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set straps {}
+    set horizontal {}
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] eq $ewu::min_layer} {
+                    dict lappend vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {$layer eq $ewu::min_layer} {
+                lappend rails $shape
+            } elseif {$layer eq "M5"} {
+                lappend straps $shape
+            } elseif {$layer eq "M6"} {
+                lappend horizontal $shape
+            }
+        }
+    }
+
+    # Every rail gets a via to M5 at least once a strap pitch along its length.
+    set pitch [expr {round($ewu::m6_strap_pitch * $dbu)}]
+    set short 0
+    foreach rail $rails {
+        lassign $rail x0 y0 x1 y1
+        set y [expr {($y0 + $y1) / 2}]
+        set points [list $x0]
+        if {[dict exists $vias $y]} {
+            foreach x [lsort -integer [dict get $vias $y]] {
+                if {$x >= $x0 && $x <= $x1} {
+                    lappend points $x
+                }
+            }
+        }
+        lappend points $x1
+        set gap 0
+        for {set index 1} {$index < [llength $points]} {incr index} {
+            set gap [expr {max($gap, [lindex $points $index] - [lindex $points [expr {$index - 1}]])}]
+        }
+        if {[llength $points] == 2 || $gap > $pitch} {
+            incr short
+            if {$short <= 5} {
+                puts [format "rail of %s at y %.3f from x %.3f to %.3f: %d vias, %.3f um between two" $net_name \
+                    [expr {$y / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+                    [expr {[llength $points] - 2}] [expr {$gap / double($dbu)}]]
+            }
+        }
+    }
+    ewu::say "$net_name: [llength $rails] rails, [expr {[llength $rails] - $short}] joined to M5 once a strap pitch"
+    incr faults $short
+
+    # M6 straps of both supplies in the strip and each channel
+    foreach {name area} $channels {
+        lassign $area ax0 ay0 ax1 ay1
+        set found 0
+        foreach shape $horizontal {
+            lassign $shape x0 y0 x1 y1
+            if {$y0 >= $ay0 && $y1 <= $ay1 && $x0 < $ax1 && $x1 > $ax0} {
+                incr found
+            }
+        }
+        if {$found == 0} {
+            puts "$name has no M6 strap of $net_name"
+            incr faults
+        }
+    }
+}
+if {$faults} {
+    error "$faults rails or channels are not joined to the grid"
+}
+ewu::say "strip and [expr {[llength $channels] / 2 - 1}] channels: every rail joined, both supplies on M6"
 ewu::save_stage pdn

@@ -17,6 +17,12 @@ namespace eval ewu {
     variable cts_root BUFx12_ASAP7_75t_SL
     variable cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
     variable htree_buffer BUFx16f_ASAP7_75t_SL
+    variable cts_leaf_buffer BUFx8_ASAP7_75t_SL
+    variable strip_delay_buffer BUFx4_ASAP7_75t_L
+    # a clock wire longer than this in um gets a leaf buffer beside its far pin
+    variable clock_far_wire 30.0
+    # clock pin slew at SS, with 15 ps of margin to the sign-off's 60 ps at TT
+    variable clock_slew_target 45
     # tiles, strip registers, port buffers
     variable picture_groups {u_tile_* u_* port_*}
 }

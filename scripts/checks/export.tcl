@@ -24,7 +24,7 @@ run_check "export [optional EWU_CHECK_LEVEL] [optional EWU_CHECK_STAGE]" {
     write_verilog -remove_cells [list {*}$ewu::fill_cells $ewu::tap_cell] $output.v
 
     # estimate the wires before extraction
-    if {$stage ni {eco2 eco final}} {
+    if {$stage ni {eco final}} {
         say "estimating the wires of the $stage stage into $output.spef"
         ewu::set_parasitics
         estimate_parasitics -placement -spef_file $output.spef

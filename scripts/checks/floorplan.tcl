@@ -472,15 +472,16 @@ run_check "$check_name [optional EWU_CHECK_LEVEL]" {
                     lappend enables "$name takes SE from $root"
                 }
             } elseif {[$master isSequential] && ![$master isBlock] && ![regexp {^(DLL|ICG)} [$master getName]]} {
-                # A synchronizer's first stage stays off the chains, and ASAP7 has no scan flop with an asynchronous reset.
-                if {[string match *sync_meta* $name] || [string match DFFASR* [$master getName]]} {
+                # A synchronizer's first stage stays off the chains, and so does a reset synchronizer's second,
+                # since ASAP7 has no scan flop with an asynchronous reset.
+                if {[string match *sync_meta* $name] || [regexp {^u_\w+_reset\.sync_q} $name]} {
                     incr excused
                 } else {
                     lappend unscanned "$name ([$master getName])"
                 }
             }
         }
-        say "[dict size $on_chain] cells on chains, $excused synchronizer or asynchronous reset flops left off"
+        say "[dict size $on_chain] cells on chains, $excused synchronizer stages left off"
         fail_some "scan flop on no chain" $missing
         fail_some "scan enable" $enables
         fail_some "flop without scan" $unscanned

@@ -1,0 +1,95 @@
+# Top clock tree procedures
+
+# Measure the strip's mean clock arrival and row 0's registers at one corner. Row 0 counts from its
+# clock pins plus the tile view's longest clock tree path, since the tile is a block here. The H-tree
+# drives the tile's clock pin with a slower edge than the view assumes, which put row 0's mean in flat
+# timing within 1 ps of that longest path, and some 30 ps after the view's midpoint, on the routed top.
+proc strip_and_row0 {corner} {
+    set stream [open [string map [list CORNER $corner] [lindex $ewu::block_views 0]]]
+    set view [read $stream]
+    close $stream
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $view -> inside]} {
+        error "the $corner tile view has no clock tree path"
+    }
+    set strip [mean_clock_arrival core_clk $corner]
+    set arrivals {}
+    foreach pin [get_pins {u_tile_c*_r0/core_clk}] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        lappend arrivals [sta::time_sta_ui [dict get $times core_clk $corner]]
+    }
+    set row0 [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+    return [list $strip $row0]
+}
+
+# compare the strip with row 0 at each corner
+proc report_strip {stage} {
+    set summary [open build/$ewu::level/reports/$stage.summary a]
+    foreach corner $ewu::corners {
+        lassign [strip_and_row0 $corner] strip row0
+        set line [format "%s %s strip_mean %.1f row0_mean %.1f strip_minus_row0 %.1f" \
+            $stage $corner $strip $row0 [expr {$strip - $row0}]]
+        puts $summary $line
+        ewu::say $line
+    }
+    close $summary
+}
+
+# Add a clock buffer at a place in um, fed from a net, and move the given loads onto its output.
+proc clock_buffer {name x y input loads {master ""}} {
+    global block dbu buffer_master site_width row_height
+    if {$master eq ""} {
+        set master $buffer_master
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    # The H-tree's cells and nets are dont_touch, which odb also applies to connections.
+    set input_held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    foreach load $loads {
+        set held [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        set net [$load getNet]
+        set net_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $load disconnect
+        $load connect $output
+        [$load getInst] setDoNotTouch $held
+        $net setDoNotTouch $net_held
+    }
+    [$inst findITerm A] connect $input
+    $input setDoNotTouch $input_held
+    [$inst findITerm Y] connect $output
+    set left [expr {$site_width * round(($x * $dbu - [$master getWidth] / 2.0) / $site_width)}]
+    set bottom [expr {$row_height * round(($y * $dbu - $row_height / 2.0) / $row_height)}]
+    $inst setLocation [expr {int($left)}] [expr {int($bottom)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# worst slew at the clock pins of the registers, clock gates and tiles
+proc clock_pin_slew {stage} {
+    set pins [all_registers -clock_pins]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            continue
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $ewu::clock_slew_target} {
+            incr over
+        }
+    }
+    set line [format "%s clock_pin_slew_max %.1f at %s, %d of %d pins over %s" \
+        $stage $worst $worst_pin $over [llength $pins] $ewu::clock_slew_target]
+    set summary [open build/$ewu::level/reports/$stage.summary a]
+    puts $summary $line
+    close $summary
+    ewu::say $line
+}
