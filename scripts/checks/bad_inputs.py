@@ -24,13 +24,14 @@ def cut_chain(source, target):
     print(f"tied SI of {flops[99].group(1)} low in {target}")
 
 
-def slow_nets(source, target, pattern, factor):
-    """Scale the resistance of every net whose name matches the pattern."""
+def scale_nets(source, target, pattern, factor, quantity):
+    """Scale the resistance or capacitance of every net whose name matches the pattern."""
     matcher = re.compile(pattern)
     names = {}
     scaled = 0
     inside = False
     section = None
+    wanted = "*RES" if quantity == "resistance" else "*CAP"
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
             if line.startswith("*NAME_MAP"):
@@ -42,24 +43,27 @@ def slow_nets(source, target, pattern, factor):
             if line.startswith("*PORTS") or line.startswith("*D_NET"):
                 section = None
             if line.startswith("*D_NET"):
-                name = line.split()[1]
-                inside = bool(matcher.search(names.get(name, name)))
+                words = line.split()
+                inside = bool(matcher.search(names.get(words[1], words[1])))
                 scaled += inside
+                if inside and quantity == "capacitance" and len(words) == 3:
+                    words[2] = f"{float(words[2]) * factor:g}"
+                    line = " ".join(words) + "\n"
             elif line.startswith("*END"):
                 inside = False
-            elif line.startswith("*RES"):
-                section = "resistances"
-            elif line.startswith("*CAP") or line.startswith("*CONN"):
+            elif line.startswith(wanted):
+                section = "values"
+            elif line.startswith("*RES") or line.startswith("*CAP") or line.startswith("*CONN"):
                 section = None
-            elif inside and section == "resistances":
+            elif inside and section == "values":
                 words = line.split()
-                if len(words) == 4:
-                    words[3] = f"{float(words[3]) * factor:g}"
+                if len(words) == 4 or (quantity == "capacitance" and len(words) == 3):
+                    words[-1] = f"{float(words[-1]) * factor:g}"
                     line = " ".join(words) + "\n"
             writer.write(line)
     if scaled == 0:
         raise RuntimeError(f"no net in {source} matches {pattern}")
-    print(f"scaled the resistance of {scaled} nets by {factor:g} in {target}")
+    print(f"scaled the {quantity} of {scaled} nets by {factor:g} in {target}")
 
 
 def open_fifo_reset(source, target):
@@ -88,11 +92,12 @@ def main():
     command = commands.add_parser("cut-chain")
     command.add_argument("source")
     command.add_argument("target")
-    command = commands.add_parser("slow-nets")
-    command.add_argument("source")
-    command.add_argument("target")
-    command.add_argument("pattern")
-    command.add_argument("factor", type=float)
+    for name in ("slow-nets", "heavy-nets"):
+        command = commands.add_parser(name)
+        command.add_argument("source")
+        command.add_argument("target")
+        command.add_argument("pattern")
+        command.add_argument("factor", type=float)
     command = commands.add_parser("open-fifo-reset")
     command.add_argument("source")
     command.add_argument("target")
@@ -101,7 +106,9 @@ def main():
     if arguments.command == "cut-chain":
         cut_chain(arguments.source, arguments.target)
     elif arguments.command == "slow-nets":
-        slow_nets(arguments.source, arguments.target, arguments.pattern, arguments.factor)
+        scale_nets(arguments.source, arguments.target, arguments.pattern, arguments.factor, "resistance")
+    elif arguments.command == "heavy-nets":
+        scale_nets(arguments.source, arguments.target, arguments.pattern, arguments.factor, "capacitance")
     else:
         open_fifo_reset(arguments.source, arguments.target)
 
