@@ -684,6 +684,59 @@ contents through it.
      - scan_en
      - clock gate test enable
 
+Tile timing
+-----------
+
+The table gives what a tile shows at its ports, cycle by cycle, so that you
+can check it from its ports alone. Cycle ``n`` is a cycle in which
+``blk_valid`` is 1, and cycle ``m`` is a cycle in which ``x_valid`` or the
+valid bit of ``south_max_in`` is 1. A result is the FP32 value that a lane
+computes from its A and B elements, the two scales, ``mode``, ``fmt_a``,
+``fmt_b`` and ``alpha``, as given in the Lachute-EWU specification, section
+Arithmetic. A block uses all of these fields as they are in cycle ``n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - port behaviour
+   * - ``n``
+     - slot 0, ``wr_idx``, the scales and the settings of the block are taken
+   * - end of ``n+6``
+     - the results of both lanes are written into entry ``wr_idx``
+   * - ``n+7``
+     - in row 7, ``north_max_out`` holds valid 1, ``wr_idx``, the larger biased
+       exponent of the two results and a NaN flag that is 1 when either result
+       is NaN
+   * - ``m+1``
+     - in rows 0 to 6, after a valid ``south_max_in`` in cycle ``m``,
+       ``north_max_out`` holds valid 1, the south index, the largest of the
+       south exponent and the biased exponents of the two results in the
+       entry that the south index names, as that entry stands in cycle ``m``,
+       and a NaN flag that is 1 when the south flag or either result is NaN
+   * - ``m+1``
+     - after an ``x_valid`` in cycle ``m``, entry ``rd_idx`` is read
+   * - end of ``m+2``
+     - after an ``x_valid`` in cycle ``m``, the result register loads the code
+       of each lane's result in that entry, requantized against ``x`` in
+       ``out_fmt``
+
+The biased exponent of a result is 255 for Inf and NaN. In every cycle without
+such an event the valid bit of ``north_max_out`` is 0, and its other fields
+are defined only while it is 1. The codes that the result register loads are
+defined only when ``out_fmt`` is the same in cycles ``m`` and ``m+1``.
+
+A ``rst`` takes effect as follows:
+
+* A ``rst`` in any cycle from ``n`` to ``n+5`` aborts the block. It is not
+  written, and it does not start the chain in row 7.
+* A ``rst`` in cycle ``n+6`` keeps the block off the chain, and its entry may
+  or may not be written.
+* A ``rst`` in cycle ``m`` or ``m+1`` clears that ``x``, and the result
+  register holds. A ``rst`` in cycle ``m`` also clears the chain output of
+  rows 0 to 6 in cycle ``m+1``.
+
 Connections in the top
 ----------------------
 
