@@ -31,40 +31,26 @@
   ],
   "reset": null,
   "bench": {
-    "top": "ewu_tb",
+    "top": "ewu_tile_tb",
     "files": [
-      "rtl/top/ewu_axil_regs.v",
-      "rtl/top/ewu_fabric_ctrl.v",
-      "rtl/top/ewu_job_ctrl.v",
-      "rtl/top/ewu_skid.v",
-      "rtl/top/ewu_launch.v",
-      "rtl/top/ewu_xdispatch.v",
-      "rtl/top/ewu_capture.v",
-      "rtl/top/ewu_packer.v",
-      "rtl/top/ewu_out_fifo.v",
-      "rtl/top/ewu_top.v",
-      "tb/ewu_tb.sv"
+      "tb/ewu_tile_tb_arith.sv",
+      "tb/ewu_tile_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_tile_c0_r0",
     "plusargs": [
       "+test=workload",
-      "+test=formats",
       "+test=special",
-      "+test=chain",
-      "+test=backpressure",
-      "+test=skew",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=both_resets +seed=7",
-      "+test=both_resets +seed=11",
-      "+test=random +seed=3"
+      "+test=special +row=3",
+      "+test=cases +row=5",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2 +row=2",
+      "+test=special_traffic +seed=3",
+      "+test=special_traffic +seed=4 +row=6",
+      "+test=reset_sweep",
+      "+test=reset_sweep +row=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,11 +77,16 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.008, 2.0]
 
-# the tile alone, with its ports checked in every cycle and rst in every cycle of a block's way through it
+# the full top's testbench, which tests all sixteen tiles where they stand
 [[extra_bench]]
-top = "ewu_tile_tb"
-files = ["tb/ewu_tile_tb.sv"]
-plusargs = ["+test=reset_sweep", "+test=row7 +seed=1", "+test=middle_row +seed=2"]
+top = "ewu_tb"
+files = ["rtl/top/ewu_axil_regs.v", "rtl/top/ewu_fabric_ctrl.v", "rtl/top/ewu_job_ctrl.v", "rtl/top/ewu_skid.v",
+         "rtl/top/ewu_launch.v", "rtl/top/ewu_xdispatch.v", "rtl/top/ewu_capture.v", "rtl/top/ewu_packer.v",
+         "rtl/top/ewu_out_fifo.v", "rtl/top/ewu_top.v", "tb/ewu_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=formats", "+test=special", "+test=chain", "+test=backpressure", "+test=skew",
+            "+test=registers", "+test=core_reset", "+test=fabric_reset", "+test=both_resets +seed=7",
+            "+test=both_resets +seed=11", "+test=random +seed=3"]
 
 # lockup latches at the end of each chain
 [[allow]]
