@@ -50,12 +50,14 @@ proc clock_buffer {name x y input loads {master ""}} {
         set held [[$load getInst] isDoNotTouch]
         [$load getInst] setDoNotTouch 0
         set net [$load getNet]
-        set net_held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        $load disconnect
+        if {$net ne "NULL"} {
+            set net_held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $load disconnect
+            $net setDoNotTouch $net_held
+        }
         $load connect $output
         [$load getInst] setDoNotTouch $held
-        $net setDoNotTouch $net_held
     }
     [$inst findITerm A] connect $input
     $input setDoNotTouch $input_held
@@ -92,4 +94,72 @@ proc clock_pin_slew {stage} {
     puts $summary $line
     close $summary
     ewu::say $line
+}
+
+# Size up each clock buffer that drives a clock pin beyond the slew target at SS, a step at a time.
+proc size_clock_drivers {} {
+    global block
+    set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+    set sized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [all_registers -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
+                continue
+            }
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set step [lsearch $ladder [[[$driver getInst] getMaster] getName]]
+            if {$step >= 0 && $step < [llength $ladder] - 1} {
+                dict set drivers [[$driver getInst] getName] [lindex $ladder [expr {$step + 1}]]
+            }
+        }
+        if {![dict size $drivers]} {
+            break
+        }
+        dict for {cell master} $drivers {
+            set inst [$block findInst $cell]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            replace_cell $cell $master
+            $inst setDoNotTouch $held
+            incr sized
+        }
+    }
+    ewu::say "$sized clock buffers sized up for the clock pin slew"
+}
+
+# Give a register that the tree still reaches over a long wire, beyond the slew target, a leaf buffer of
+# its own beside its clock pin. The tiles' clock pins stay on the H-tree's leaves.
+proc add_far_leaves {} {
+    global block dbu
+    set master [[ord::get_db] findMaster $ewu::cts_leaf_buffer]
+    set added 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
+            continue
+        }
+        set sink [sta::sta_to_db_inst [$pin instance]]
+        if {[[$sink getMaster] isBlock]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$sink getLocation] x y
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < $ewu::clock_far_wire * $dbu} {
+            continue
+        }
+        clock_buffer clock_far_leaf_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net \
+            [list [sta::sta_to_db_pin $pin]] $master
+        incr added
+    }
+    ewu::say "$added leaf buffers beside far clock pins"
 }

@@ -214,6 +214,18 @@ if {$delays} {
         }
     }
 }
+# Bring every clock pin within the slew target at SS: larger buffers first, then a leaf beside each pin
+# that a long wire still reaches, so that the repairs below see the tree as it will stay.
+estimate_parasitics -placement
+size_clock_drivers
+add_far_leaves
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 set tree [get_cells clock_*]
 set_dont_touch $tree
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $tree -filter "direction == output"]]

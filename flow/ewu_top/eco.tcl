@@ -17,7 +17,6 @@ report_strip eco_start
 clock_pin_slew eco_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $ewu::cts_leaf_buffer]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -95,67 +94,10 @@ foreach corner $ewu::corners {
         $delays $corner $moved [dict get $flat $corner]]
 }
 
-# Size up each clock buffer that drives a clock pin beyond the slew target at SS.
-set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set sized 0
-for {set round 0} {$round < 3} {incr round} {
-    set drivers {}
-    foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
-            continue
-        }
-        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set step [lsearch $ladder [[[$driver getInst] getMaster] getName]]
-        if {$step >= 0 && $step < [llength $ladder] - 1} {
-            dict set drivers [[$driver getInst] getName] [lindex $ladder [expr {$step + 1}]]
-        }
-    }
-    if {![dict size $drivers]} {
-        break
-    }
-    dict for {cell master} $drivers {
-        set inst [$block findInst $cell]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        replace_cell $cell $master
-        $inst setDoNotTouch $held
-        incr sized
-    }
-}
-ewu::say "eco: $sized clock buffers sized up for the clock pin slew"
-
-# A register that the tree still reaches over a long wire gets a leaf buffer of its own beside its clock
-# pin. The tiles' clock pins stay on the H-tree's leaves.
-set repeaters 0
-foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
-        continue
-    }
-    set sink [sta::sta_to_db_inst [$pin instance]]
-    if {[[$sink getMaster] isBlock]} {
-        continue
-    }
-    lassign [$sink getLocation] x y
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < $ewu::clock_far_wire * $dbu} {
-        continue
-    }
-    set name clock_eco_leaf_$repeaters
-    set leaf [clock_buffer $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net [list [sta::sta_to_db_pin $pin]]]
-    $leaf setDoNotTouch 1
-    incr repeaters
-}
-ewu::say "eco: $repeaters leaf buffers beside far clock pins"
+# Size up each clock buffer that still drives a clock pin beyond the slew target on the extracted wires.
+# A leaf added here would move its register's clock past the hold repair below, so leaves are added
+# only in the tree stage.
+size_clock_drivers
 clock_pin_slew eco_clock
 
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
