@@ -61,8 +61,8 @@ foreach cell [get_cells -filter "ref_name=~BUF*"] {
     replace_cell $cell BUFx12f_ASAP7_75t_$flavour
 }
 
-# Repair what is left to 3 ps, since rerouting took 2.5 ps of setup at SS from the first ECO.
-repair_timing -setup -setup_margin [expr {$ewu::setup_margin + 3}] -max_utilization $ewu::max_utilization
+# repair what is left
+repair_timing -setup -setup_margin $ewu::setup_margin -max_utilization $ewu::max_utilization
 
 # Keep hold buffers off the port nets, where they would sit in front of a crossing's own buffer and eat its budget.
 # Repair to 8 ps above the tile's margin: rerouting the repaired nets took 6.4 ps of hold at FF from the first
