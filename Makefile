@@ -139,9 +139,10 @@ test:
 	$(SIGNOFF) signoff/ewu_tile.toml --only lock,design,bench --out build/signoff/ewu_tile.ci
 	$(SIGNOFF) signoff/ewu_top.toml --only lock,design,bench --out build/signoff/ewu_top.ci
 
-# Every level and the own checks, failing at the end if any of them failed. Each level's run notes its
-# exit status, so that with make -j the tile's run goes on while the top is built.
-.PHONY: signoff-ewu_tile signoff-ewu_top
+# Every level, the own checks and the hand-off views, failing at the end if any of them failed. Each part
+# notes its exit status, so that with make -j the tile's run goes on while the top is built, and the own
+# checks and hand-off run beside the top's sign-off.
+.PHONY: signoff-ewu_tile signoff-ewu_top signoff-checks
 signoff-ewu_tile: $(TILE)/eco.odb
 	@mkdir -p build/signoff
 	$(SIGNOFF) signoff/ewu_tile.toml > build/signoff/ewu_tile.out 2>&1; echo $$? > build/signoff/ewu_tile.status
@@ -150,13 +151,18 @@ signoff-ewu_top: $(TOP)/eco.odb
 	@mkdir -p build/signoff
 	$(SIGNOFF) signoff/ewu_top.toml > build/signoff/ewu_top.out 2>&1; echo $$? > build/signoff/ewu_top.status
 	@tail -1 build/signoff/ewu_top.out
-signoff: signoff-ewu_tile signoff-ewu_top
+signoff-checks: $(TILE)/eco.odb $(TOP)/eco.odb
+	@mkdir -p build/signoff
 	status=0; \
-	$(MAKE) check-all || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) check-views || status=1; \
-	for level in ewu_tile ewu_top; do \
-	    [[ $$(cat build/signoff/$$level.status) == 0 ]] || { echo "signoff: $$level failed"; status=1; }; \
+	$(MAKE) check-all > build/signoff/checks.out 2>&1 || status=1; \
+	$(MAKE) handoff >> build/signoff/checks.out 2>&1 || status=1; \
+	$(MAKE) check-views >> build/signoff/checks.out 2>&1 || status=1; \
+	echo $$status > build/signoff/checks.status
+	@grep -E '^check-.*: (PASS|FAIL)' build/signoff/checks.out || true
+signoff: signoff-ewu_tile signoff-ewu_top signoff-checks
+	@status=0; \
+	for part in ewu_tile ewu_top checks; do \
+	    [[ $$(cat build/signoff/$$part.status) == 0 ]] || { echo "signoff: $$part failed, see build/signoff/$$part.out"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -666,10 +666,18 @@ Clocking
 H-tree with buffers placed by script. A trunk on M7 runs down the channel
 between the columns, and symmetric branches in the row channels reach the
 sixteen tile clock pins. The strip's registers hang on a branch tapped near the
-leaf of row 0. That branch is delayed with wire and buffers in the same mix as
-the tile's own tree, so that it matches the tile's internal insertion at both
-SS and FF. A branch balanced with buffers alone would run about 25 ps early at
-FF.
+leaf of row 0. The tree stage chooses the tap and delays it against row 0 as
+the tile's timing view places it, counting the view's longest clock tree path
+because the H-tree drives the tile's clock pin with a slower edge than the view
+assumes. The ECO stage then sets the tap's final delay from flat timing of the
+routed top and the routed tile at SS and FF, adding delay buffers while the
+larger of the two offsets shrinks.
+
+The strip's leaf clusters hold at most 10 sinks within 15 um. After the tree,
+every clock buffer that drives a register's clock pin beyond 45 ps at SS is
+sized up, and a register that a long wire still reaches gets a leaf buffer of
+its own, before the timing repairs. The ECO sizes buffers again on the
+extracted wires. The sign-off's limit is 60 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -699,8 +707,14 @@ Power
 The tile has M1 and M2 rails, M5 straps placed between the pin slots, and M6
 straps that are its power pins. The top adds M7 straps over the whole die,
 which join the tiles' M6 straps, and M8 and M9 straps for the bump array at a
-pitch of about 30 um. The static IR drop limit of 2% a rail is shared out
-between the levels, because their drops add.
+pitch of about 30 um. In the strip, the channels and the die margins the top
+adds its own M1 and M2 rails and M5 and M6 straps. The tiles' grid halo ends
+half a row short of the rows beside each tile, so that the rail on each
+channel's edge row is joined to the M5 straps. The power grid stage checks by
+query that every rail has a via to M5 at least once a strap pitch, and that
+both supplies run M6 straps through the strip and every channel. The static IR
+drop limit of 2% a rail is shared out between the levels, because their drops
+add.
 
 .. list-table::
    :header-rows: 1
