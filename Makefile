@@ -8,7 +8,9 @@ RERUN := scripts/rerun.sh
 YOSYS := yosys -c
 OPENROAD := openroad -no_splash -exit
 OPENROAD_GUI := env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
-SIGNOFF := signoff run -j 8
+SIGNOFF := signoff run -j 8 $(SIGNOFF_RECORD)
+# SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv instead of comparing them
+SIGNOFF_RECORD ?=
 
 FLOW := flow/config.tcl flow/lib.tcl
 CORNERS := ss tt ff
@@ -145,11 +147,11 @@ test:
 .PHONY: signoff-ewu_tile signoff-ewu_top signoff-checks
 signoff-ewu_tile: $(TILE)/eco.odb
 	@mkdir -p build/signoff
-	$(SIGNOFF) signoff/ewu_tile.toml > build/signoff/ewu_tile.out 2>&1; echo $$? > build/signoff/ewu_tile.status
+	status=0; $(SIGNOFF) signoff/ewu_tile.toml > build/signoff/ewu_tile.out 2>&1 || status=$$?; echo $$status > build/signoff/ewu_tile.status
 	@tail -1 build/signoff/ewu_tile.out
 signoff-ewu_top: $(TOP)/eco.odb
 	@mkdir -p build/signoff
-	$(SIGNOFF) signoff/ewu_top.toml > build/signoff/ewu_top.out 2>&1; echo $$? > build/signoff/ewu_top.status
+	status=0; $(SIGNOFF) signoff/ewu_top.toml > build/signoff/ewu_top.out 2>&1 || status=$$?; echo $$status > build/signoff/ewu_top.status
 	@tail -1 build/signoff/ewu_top.out
 signoff-checks: $(TILE)/eco.odb $(TOP)/eco.odb
 	@mkdir -p build/signoff
