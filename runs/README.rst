@@ -120,5 +120,19 @@ each run is in the file named in the first column.
      - 0 router markers
      - see runs/signoff.csv
 
+   * - `top_r5 <top_r5.rst>`_
+     - ewu_top
+     - ECO, on the views of tile_eco1
+     - +6.9 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 router markers
+     - 91,672.6 with the tiles
+
 The bench runs that decided something are recorded in `bench_r1.rst
-<bench_r1.rst>`_ and `bench_r2.rst <bench_r2.rst>`_.
+<bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst
+<bench_r3.rst>`_ (tile ports checked from the top-level testbench, refused by
+sign-off) and `bench_r4.rst <bench_r4.rst>`_ (the tile's own testbench as its
+sign-off bench). The proof of the FMA's anticipator bound is recorded in
+`prove_lza.rst <prove_lza.rst>`_.

@@ -218,6 +218,9 @@ if {$delays} {
 # that a long wire still reaches, so that the repairs below see the tree as it will stay.
 estimate_parasitics -placement
 size_clock_drivers
+
+# Sizing drops the estimate of the nets it touches, which would hide their long wires.
+estimate_parasitics -placement
 add_far_leaves
 detailed_placement
 foreach inst [$block getInsts] {
