@@ -133,11 +133,12 @@ proc size_clock_drivers {} {
 }
 
 # Give a register that the tree still reaches over a long wire, beyond the slew target, a leaf buffer of
-# its own beside its clock pin. The tiles' clock pins stay on the H-tree's leaves.
+# its own beside its clock pin. The tiles' clock pins stay on the H-tree's leaves. The pins are found
+# first, because a new leaf drops the estimate of the net it joins, which would hide its other far pins.
 proc add_far_leaves {} {
     global block dbu
     set master [[ord::get_db] findMaster $ewu::cts_leaf_buffer]
-    set added 0
+    set far {}
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
@@ -147,18 +148,22 @@ proc add_far_leaves {} {
         if {[[$sink getMaster] isBlock]} {
             continue
         }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set driver [$net getFirstOutput]
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL"} {
             continue
         }
         lassign [$sink getLocation] x y
         lassign [[$driver getInst] getLocation] driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) < $ewu::clock_far_wire * $dbu} {
-            continue
+        if {abs($x - $driver_x) + abs($y - $driver_y) >= $ewu::clock_far_wire * $dbu} {
+            lappend far [list $iterm $x $y]
         }
-        clock_buffer clock_far_leaf_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net \
-            [list [sta::sta_to_db_pin $pin]] $master
+    }
+    set added 0
+    foreach entry $far {
+        lassign $entry iterm x y
+        clock_buffer clock_far_leaf_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getNet] \
+            [list $iterm] $master
         incr added
     }
     ewu::say "$added leaf buffers beside far clock pins"

@@ -95,6 +95,20 @@ set twin [$block findInst clock_h1_0]
 set twin_y [expr {[lindex [$twin getLocation] 1] / double($dbu) + $row_height / double($dbu) * 4.5}]
 clock_buffer clock_strip_tap $middle_x $twin_y [[$twin findITerm A] getNet] $strip_roots
 
+# Route the H-tree at double width and spacing. In one route its wires in the column channel picked up
+# twice the capacitance from their neighbours, which put rows 0 to 3 about 30 ps after rows 4 to 7.
+set widths {}
+foreach layer {M4 M5 M6 M7} {
+    set width [expr {2 * [[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    lappend widths $layer:$width
+}
+create_ndr -name htree -width $widths -spacing $widths
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|h\d|leaf_r)} [$inst getName]]} {
+        assign_ndr -ndr htree -net [[[$inst findITerm Y] getNet] getName]
+    }
+}
+
 # keep the H-tree from the repairs
 set tree [get_cells clock_*]
 set_dont_touch $tree
