@@ -1,0 +1,83 @@
+=============================================
+clean_r1: make signoff from an empty build
+=============================================
+
+``make signoff`` ran from a clone of main with ``build/`` pointed at an empty
+folder, at 8 threads in the flow and ``signoff run -j 8``. It was split by
+level. The tile ran first, at commit 63dfb50, and stopped in its ECO stage:
+
+.. code-block:: text
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_chain.chain_valid$_DFF_P_/QN' and net '_172_' at grid (39045, 57285):
+    found route to 1 pins, expected 2
+
+A setup margin of 3 ps in the tile's ECO made the resizer rebuffer a net whose
+incremental global route it could not rebuild. The margin went back to the
+flow's 0 ps (commit 92d87b3), and make went on in the same build folder from
+the ECO stage, every earlier stage being up to date by content. The top then
+ran from its synthesis at commit b1dd558 with ``SIGNOFF_RECORD=--record``.
+
+The tile
+========
+
+Every tile stage up to the ECO gave byte-identical reports to the tile of
+tile_eco1 (the same ``route_global``, ``route``, ``final`` and ``eco_start``
+lines), which shows that moving the repeated steps into the flow library
+changed nothing. The ECO now repairs hold to 14 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile_eco1
+     - clean_r1
+   * - setup at SS (sign-off)
+     - +0.085 ps
+     - +0.93 ps
+   * - hold at FF (sign-off)
+     - +1.7 ps
+     - +11.3 ps
+   * - worst flat hold inside a tile, FF
+     - -0.8 ps
+     - +10.9 ps
+   * - cell area
+     - 3,201.3 um2
+     - 3,248.1 um2
+   * - power (own bench's workload)
+     - 10.26 mW (top-level bench)
+     - 10.93 mW (tile bench)
+
+``signoff run signoff/ewu_tile.toml --record`` ended in SIGNOFF PASS, and
+``--release`` on the same layout in SIGNOFF PASS (28 checks, record included).
+
+The top
+=======
+
+Sign-off passed every check but ``clocks``, which found 97.1 ps of clock slew
+at TT on ``scan_lockup_scan_out_9/CLK`` (2 of 4,667 pins over 60 ps). The
+tree stage had added a leaf beside another far pin on the same net first, and
+a new leaf drops the estimate of the net it joins, so the latch's slew read
+low when its turn came. The own checks failed at SS:
+
+.. code-block:: text
+
+    FAIL core_clk insertion delay 619.6 ps is over 595 ps
+    FAIL core_clk skew 117.8 ps is over 100 ps
+    strip to row 0: strip mean 572.8 ps, row 0 mean 569.2 ps, difference 3.6 ps
+
+The strip now meets row 0 within 3.6 ps at SS. The H-tree, however, ran about
+30 ps later to rows 0 to 3 than to rows 4 to 7, and every row was 15 to 40 ps
+later than in top_r4, with the same buffers in the same places. The extracted
+capacitance of the trunk's nets had nearly doubled (``clock_trunk_3_net``
+8.9 fF in top_r4, 15.9 fF here, at the same resistance), which is coupling to
+the signal wires routed beside them in the column channel.
+
+The tree stage now finds every far pin before it adds any leaf, and routes the
+H-tree at double width and spacing (commit ccec636). The top was rebuilt from
+its tree stage in clean_r2.
+
+The other own checks passed on this build: floorplan and scan of both levels,
+SLVT share, flat timing in both modes at both corners (worst hold inside a
+tile +10.9 ps at FF, worst boundary setup +21.9 ps at SS on the chain hop from
+row 2 to row 1 of column 1), and scan shift of the tile.
