@@ -146,8 +146,42 @@ set rerouted [ewu::drop_wires $changed {SIGNAL CLOCK}]
 ewu::say "eco: $rerouted more nets to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
-# detailed route, again where the router finds a pin without an access point
-ewu::route_eco eco
+# The router can stop on a pin without an access point on a net that was not touched (DRT-1231). The wires
+# of every net on that pin's cell are dropped and the route runs again. A pin that stays without one is
+# blocked by its neighbours' wires, so the second time the wires on every cell within 2 um go as well.
+# The error carries only its code, so the pin is read from this stage's log.
+set tried {}
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1} message]} {
+        break
+    }
+    set stream [open $out/logs/eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stream]]
+    close $stream
+    set blocked [$block findInst [lindex $pins end]]
+    if {$blocked eq "NULL"} {
+        set blocked [$block findInst [string map {\\ {}} [lindex $pins end]]]
+    }
+    if {$attempt >= 5 || $blocked eq "NULL"} {
+        error $message
+    }
+    set cells [list $blocked]
+    if {[$blocked getName] in $tried} {
+        set box [$blocked getBBox]
+        set reach [expr {2 * $dbu}]
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach
+                && [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+                lappend cells $inst
+            }
+        }
+    }
+    lappend tried [$blocked getName]
+    ewu::drop_wires $cells {SIGNAL CLOCK}
+    ewu::say "eco: routing again without the wires of [llength $cells] cells at [$blocked getName]"
+}
+ewu::say "router violations: [detailed_route_num_drvs]"
 
 # Fill after routing, since fillers placed ahead of the router on a routed block leave it too little room.
 filler_placement $ewu::fill_cells
