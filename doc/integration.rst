@@ -12,19 +12,19 @@ you need to place, supply, clock and time the block.
 
 The tile is signed off, but the top's sign-off is open on the items in the
 section Open items, so the engine is not. Every measured figure names its run
-in the run records. The top's figures come from its hold ECO layout (run
-top_r4), measured by its sign-off or by the project's own checks, and the
-tile's from the sign-off of its ECO layout (run tile_eco1).
+in the run records. The figures of both levels come from run clean_r1, which
+built both from an empty build folder to their ECO layouts and ran their
+sign-off and the project's own checks on them.
 
 Outline and pins
 ================
 
 The outline is the frozen one of the Lachute-EWU specification, section
-Floorplan, and measures 121,004 um\ :sup:`2` in the sign-off of run top_r4.
+Floorplan, and measures 121,004 um\ :sup:`2` in the sign-off of run clean_r1.
 Place each copy with its north edge towards the vector unit that feeds the
 operands, its east edge towards the shared result buffer and its west edge
 towards the register fabric. Pin positions are those of the abstract of run
-top_r4.
+clean_r1.
 
 ======  ====  =========  ======================================================
 edge    pins  layer      ports
@@ -78,8 +78,8 @@ and must be budgeted by the chip outside the 2%.
 =====  ======  ==========================================  ======================
 level  budget  measured at TT (0.7 V), at workload power   source
 =====  ======  ==========================================  ======================
-tile   0.5%    0.20%                                       sign-off, run tile_eco1
-top    1.5%    VDD 1.0% (7.1 mV), VSS 6.45% (45.1 mV)      sign-off, run top_r4
+tile   0.5%    0.22%                                       sign-off, run clean_r1
+top    1.5%    1.33% (9.3 mV on VSS, 7.6 mV on VDD)        sign-off, run clean_r1
 =====  ======  ==========================================  ======================
 
 Clocks
@@ -88,18 +88,18 @@ Clocks
 The two clocks are asynchronous and meet only in the engine's synchronizers,
 so you balance each on its own. The insertion is measured from the pin to
 every register of the top and the sixteen tiles, flat and with extracted
-parasitics (``make check-clock`` on the layouts of run top_r4).
+parasitics (``make check-clock`` on the layouts of run clean_r1).
 
 ==============  ============================  ========  =====  =================  =================
 clock           pin                           function  shift  insertion at SS    insertion at FF
 ==============  ============================  ========  =====  =================  =================
-``core_clk``    north, x 100.428 um, M5       1.0 ns    10 ns  464.3 to 558.3 ps  337.6 to 391.5 ps
-``fabric_clk``  west, M4                      2.0 ns    10 ns  65.6 to 68.5 ps    41.2 to 44.2 ps
+``core_clk``    north, x 100.428 um, M5       1.0 ns    10 ns  501.8 to 619.6 ps  352.9 to 441.0 ps
+``fabric_clk``  west, M4                      2.0 ns    10 ns  66.2 to 70.7 ps    41.5 to 46.2 ps
 ==============  ============================  ========  =====  =================  =================
 
-The same check gives a ``core_clk`` skew of 93.9 ps at SS and 54.0 ps at FF
-over all registers, within the specification's 100 ps, and the insertion
-stays within its 595 ps. Treat each engine's ``core_clk`` pin as a sink whose
+The same check gives a ``core_clk`` skew of 117.8 ps at SS and 88.1 ps at FF
+over all registers. At SS both the skew and the insertion are over the
+specification's 100 ps and 595 ps (see the section Open items). Treat each engine's ``core_clk`` pin as a sink whose
 own latency is the engine's insertion, and balance it at each corner against
 the registers of the vector unit and the result path. The port budgets count
 from the engine's mean clock arrival, not from the pin.
@@ -163,7 +163,7 @@ Scan
 ====
 
 The engine has eleven chains. The lengths come from ``make check-scan-shift``
-on the layouts of run top_r4, which shifted a pattern through every chain and
+on the layouts of run clean_r1, which shifted a pattern through every chain and
 saw it leave after exactly that many cycles.
 
 ========  ==============  ==========================================  ==========================
@@ -187,15 +187,15 @@ gating.
 Power
 =====
 
-The sign-off of run top_r4 gives 176.8 mW for one engine. Each tile counts
-in it with the 10.26 mW of its own sign-off (run tile_eco1), so the sixteen
-tiles take 164.2 mW and the top's own cells 12.5 mW. Eight engines draw about
-1.41 W at this workload.
+The sign-off of run clean_r1 gives 188.2 mW for one engine. Each tile counts
+in it with the 10.93 mW of its own sign-off, so the sixteen tiles take
+174.9 mW and the top's own cells 13.3 mW. Eight engines draw about 1.51 W at
+this workload.
 
 The figure is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode
 with ``core_clk`` at 1.0 GHz, on the final netlist with extracted parasitics.
 The activity is that of the testbench's sustained workload run, which takes
-one block a cycle (32 elements per ns in run top_r4). That run simulates
+one block a cycle (32 elements per ns in run clean_r1). That run simulates
 without cell delays, so glitch power is not counted. No power figure is
 recorded at SS or FF.
 
@@ -250,20 +250,20 @@ time with the views:
 Open items
 ==========
 
-The engine is not signed off. The first two items stand among the
-sign-off's pending items.
+The engine is not signed off. The items below stand among the sign-off's
+pending items or the own checks' misses, each with its figure.
 
 ==================  =============================  ===========  ===============================
 item                figure                         limit        source
 ==================  =============================  ===========  ===============================
-static drop, VSS    6.45% (45.1 mV), channel       1.5%         sign-off, run top_r4
-                    between the strip and row 0
-clock slew at TT    70.0 ps on 9 of 4,667 clock    60 ps        sign-off, run top_r4
-                    pins, in both modes
-strip to row 0      strip 45.4 ps early at SS      40 ps        ``make check-clock``, run top_r4
-tile hold margin    +1.7 ps                        6 ps         sign-off, run tile_eco1
+clock slew at TT    97.1 ps on 2 of 4,667 clock    60 ps        sign-off, run clean_r1
+                    pins (chain 9's lockup latch)
+clock insertion     619.6 ps at SS                 595 ps       ``make check-clock``, clean_r1
+clock skew          117.8 ps at SS                 100 ps       ``make check-clock``, clean_r1
 ==================  =============================  ===========  ===============================
 
-The VSS drop needs the top's power grid changed and the top built again from
-its floorplan, which can move every figure of the top in this guide. Take the
-figures again from the next sign-off run before you close the chip.
+The strip now meets row 0 within 3.6 ps at SS. The insertion and skew miss
+because the H-tree reaches rows 0 to 3 about 30 ps after rows 4 to 7, and the
+latch's slew because the tree stage missed one far clock pin. The fixes are in
+the flow, and their run is recorded in clean_r2. Take the figures again from
+the next sign-off run before you close the chip.
