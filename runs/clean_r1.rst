@@ -78,6 +78,40 @@ H-tree at double width and spacing (commit ccec636). The top was rebuilt from
 its tree stage in clean_r2.
 
 The other own checks passed on this build: floorplan and scan of both levels,
-SLVT share, flat timing in both modes at both corners (worst hold inside a
-tile +10.9 ps at FF, worst boundary setup +21.9 ps at SS on the chain hop from
-row 2 to row 1 of column 1), and scan shift of the tile.
+SLVT share (tile 3.5%, top 3.7%), flat timing in both modes at both corners
+(worst hold inside a tile +10.9 ps and inside the top +8.9 ps at FF, worst
+boundary setup +21.9 ps at SS on the chain hop from row 2 to row 1 of column
+1), scan shift through all eleven chains, the four-state reset run and the
+tile's utilization. ``make handoff`` wrote 27 views and ``make check-views``
+passed in both modes at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top, sign-off)
+     - top_r4
+     - clean_r1
+   * - setup at SS, hold at FF
+     - +12.1 ps, +5.4 ps
+     - +10.5 ps, +4.6 ps
+   * - static drop
+     - 6.45% (VSS)
+     - 1.33% (9.3 mV, VSS)
+   * - clock pin slew at TT
+     - 70.0 ps
+     - 97.1 ps (lockup latch)
+   * - power
+     - 176.8 mW
+     - 188.2 mW (tiles at 10.93 mW)
+   * - cell area of the top's own cells
+     - 3,099.0 um2
+     - 3,154.0 um2
+   * - DRC, LVS
+     - pass
+     - pass (257 of 1,281 windows)
+
+The tile's stages took 1 hour 45 minutes (synthesis to placement 3 minutes,
+route 44, the ECO 44 with one DRT-1231 retry on ``alpha[23]``), and the top's
+51 minutes (placement 2 minutes, tree 2, route 24, the ECO 22 with no
+retry). The sign-off runs took 9 minutes (tile) and 45 minutes (top, of which
+36 in DRC), and the own checks about 40 minutes beside the top's sign-off.

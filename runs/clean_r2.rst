@@ -1,0 +1,27 @@
+=====================================================
+clean_r2: the top again from its tree stage
+=====================================================
+
+The fixes that clean_r1 called for are all in the top's tree and ECO stages,
+so clean_r2 copied clean_r1's build folder and ran ``make -j3 signoff
+SIGNOFF_RECORD=--record`` again from a clone at commit ccec636. The tile and
+the top's stages up to placement were up to date by content, and the top was
+rebuilt from its tree stage.
+
+The tree stage now finds every far clock pin before it adds any leaf, and
+chain 9's lockup latch got its own leaf: the worst clock pin slew at SS after
+the tree fell from 124.9 ps to 63.9 ps, on the tiles' clock pins, which the
+H-tree's leaves drive (every register of the top within 45 ps). The H-tree
+was routed at double width and spacing. Its arrivals at SS after routing were
+within 4 ps of clean_r1's (row 0's leaf 340.3 ps, row 4's 312.3 ps), so the
+imbalance between the upper and lower halves of the H-tree did not come from
+coupling that wider spacing removes. The extracted resistance and routed
+layers of the trunk nets are the same as in top_r4, and the cause of their
+higher capacitance was not found.
+
+The ECO's router stopped three times on DRT-1231, twice on
+``col_op[401]$_DFF_P_/D``, whose access stayed blocked after its own cell's
+wires were dropped. The fifth route ended with 385 markers, so the run was
+stopped before sign-off. The ECO stage now drops the wires on every cell
+within 2 um of a pin that fails twice (commit 5dfe7ca), and the ECO stage
+was started again in the same build folder.
