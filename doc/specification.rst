@@ -292,12 +292,25 @@ is about 10,000 cells.
    * - top, cells of its own
      - 12,000 cells
      - 12,181 cells
-   * - whole engine (16 tiles and top)
+   * - whole engine (16 tiles and top), synthesized
      - 396,000 cells
-     - 350,117 cells
+     - 350,093 cells
+   * - whole engine, placed
+     - 396,000 cells
+     - 396,648 cells (16 x 23,443 and 21,560)
+   * - whole engine, logic cells (sign-off's ``all_levels_cells``)
+     - not planned
+     - 323,002 cells
    * - tile outline
      - 94 x 63 um at 52% utilization
      - 90.288 x 61.020 um at 52.0%
+
+The planned 396,000 cells match the placed count of run clean_r1, which adds
+the scan flops, the clock trees, hold buffers and repairs, port buffers, taps
+and the top's own cells to the synthesized netlists. Synthesized, the engine
+with LANES = 2 has 350,093 cells (16 x 21,121 and 12,157), and the sign-off's
+count of logic cells, which leaves out buffers, inverters and ties, is
+323,002. The size is therefore stated as about 396,000 placed cells.
 
 The tile's four units add up to about 17,800 cells for two lanes. The chain
 stage, the settings register, the feedthrough repeaters and the clock gates
@@ -682,21 +695,48 @@ extracted wires. The sign-off's limit is 60 ps at TT.
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure, at SS
      - budget
+     - measured (clean_r1)
      - specification's limit
-   * - insertion delay, top
-     - 300 ps
+   * - H-tree, clock pin to tile clock pin
+     - 340 ps
+     - 322 to 327 ps in rows 4 to 7, 362 to 366 ps in rows 0 to 3
      - none
-   * - insertion delay, tile
-     - 150 ps
+   * - tile's own tree, clock pin to latest register
+     - 255 ps
+     - 254 ps in flat timing (mean 224 ps)
      - none
    * - insertion delay, total
-     - 450 ps
      - 595 ps
-   * - skew across all tiles and the top
+     - 501.8 to 619.6 ps
+     - 595 ps
+   * - skew inside a tile
+     - 80 ps
+     - 79 ps
+     - none
+   * - spread of the H-tree over the rows
+     - 20 ps
+     - 44 ps
+     - none
+   * - strip to row 0, mean arrivals
      - 40 ps
+     - 3.6 ps
+     - none
+   * - skew across all tiles and the top
      - 100 ps
+     - 117.8 ps
+     - 100 ps
+
+The plan's budgets (300 ps for the top, 150 ps for the tile and 40 ps of skew)
+were set before either tree existed. The tile's tree measures 224 ps on average
+and 79 ps of skew in the tile's own sign-off, and reaches its latest register
+254 ps after its clock pin in flat timing, so the budgets above give the tile 255 ps and 80 ps and
+leave the H-tree 340 ps and 20 ps. The H-tree of clean_r1 meets its budget in
+rows 4 to 7 but runs 26 ps over it in rows 0 to 3, which takes the whole
+array 24.6 ps over the insertion limit and 17.8 ps over the skew limit at SS.
+At FF every figure is within its limit (insertion 352.9 to 441.0 ps, skew
+88.1 ps).
 
 ``fabric_clk`` has a small tree of its own in the west end of the strip. In
 scan shift every clock runs at 100 MHz.

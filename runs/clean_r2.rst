@@ -21,7 +21,7 @@ higher capacitance was not found.
 
 The ECO's router stopped three times on DRT-1231, twice on
 ``col_op[401]$_DFF_P_/D``, whose access stayed blocked after its own cell's
-wires were dropped. The fifth route ended with 385 markers, so the run was
+wires were dropped. The fourth route ended with 385 markers, so the run was
 stopped before sign-off. The ECO stage now drops the wires on every cell
 within 2 um of a pin that fails twice (commit 5dfe7ca), and the ECO stage
 was started again in the same build folder.
