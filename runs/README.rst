@@ -129,6 +129,33 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers
      - 91,672.6 with the tiles
+   * - `clean_r1 <clean_r1.rst>`_
+     - ewu_tile
+     - ECO, from an empty build (sign-off)
+     - +0.93
+     - 0
+     - +11.3
+     - 0
+     - 0 router markers, DRC pass
+     - 3,248.1
+   * - `clean_r1 <clean_r1.rst>`_
+     - ewu_top
+     - ECO, from an empty build (sign-off)
+     - +10.5
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, DRC pass
+     - 3,154.0 own
+   * - `clean_r2 <clean_r2.rst>`_
+     - ewu_top
+     - ECO from the tree stage (stopped at 385 router markers)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 385 router markers
+     - not measured
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst
