@@ -25,8 +25,8 @@ its figure. RTL is frozen (see the specification, section Floorplan).
 
 Figures marked *signoff* come from `signoff run` on the level named, and the
 others from the project's own checks (`make check-all`), all in run clean_r1
-(`make signoff` from an empty build, the top with `SIGNOFF_RECORD=--record`,
-at commit b1dd558, see runs/clean_r1.rst). Setup is at SS (0.63 V, 100 C) and hold at
+(`make signoff SIGNOFF_RECORD=--record` from an empty build, last at commit
+b1dd558, see runs/clean_r1.rst and the section Release 1.0). Setup is at SS (0.63 V, 100 C) and hold at
 FF, with 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | source |
@@ -60,8 +60,12 @@ ECO stages, the sign-off configurations, the own checks, the proofs, the
 documents (the specification, the interface, the design review and
 `doc/integration.rst` for the engineer who places the engine) and the run
 records. Its figures come from run clean_r1, made from an empty build by
-`make signoff`, the tile at commit b1dd558 and the top at commit b1dd558 (the
-top's stages were rebuilt from its synthesis in that run).
+`make signoff` and split by level: the tile's stages ran at commit 63dfb50 and
+its ECO at 92d87b3, the top's stages from synthesis at dcf508a, and the rest of
+the run, both sign-off runs and the own checks at b1dd558. Between 63dfb50 and
+b1dd558 the tile's flow changed only in its ECO stage, which ran at 92d87b3,
+and the top's flow did not change between dcf508a and b1dd558
+(runs/clean_r1.rst).
 
 `signoff run signoff/ewu_tile.toml --release` ended in SIGNOFF PASS on the
 tile of clean_r1. The top is not signed off, so it was not given a release
