@@ -15,8 +15,13 @@ level. The tile ran first, at commit 63dfb50, and stopped in its ECO stage:
 A setup margin of 3 ps in the tile's ECO made the resizer rebuffer a net whose
 incremental global route it could not rebuild. The margin went back to the
 flow's 0 ps (commit 92d87b3), and make went on in the same build folder from
-the ECO stage, every earlier stage being up to date by content. The top then
-ran from its synthesis at commit b1dd558 with ``SIGNOFF_RECORD=--record``.
+the ECO stage, every earlier stage being up to date by content. The top then ran
+from its synthesis at commit dcf508a. That make stopped after the top's route,
+because the tile's sign-off failed on its record (new power and bench figures)
+and the recipe let that end the run. The recipe was fixed to note each part's
+status and to take ``SIGNOFF_RECORD=--record`` (commit b1dd558), and make went
+on in the same build folder from the top's views stage, with both sign-off
+runs recording their figures.
 
 The tile
 ========
