@@ -25,3 +25,9 @@ wires were dropped. The fourth route ended with 385 markers, so the run was
 stopped before sign-off. The ECO stage now drops the wires on every cell
 within 2 um of a pin that fails twice (commit 5dfe7ca), and the ECO stage
 was started again in the same build folder.
+
+The restarted ECO met ``u_xdispatch.read_index[0]`` and ``col_op[401]`` again,
+in the same order, since the flow repeats exactly at 8 threads. Its outcome
+and a sign-off run of its layout are not recorded: the route had not finished
+when this record was written, so clean_r2 gives no sign-off figures, and the
+README's figures stay those of clean_r1.
