@@ -27,7 +27,20 @@ within 2 um of a pin that fails twice (commit 5dfe7ca), and the ECO stage
 was started again in the same build folder.
 
 The restarted ECO met ``u_xdispatch.read_index[0]`` and ``col_op[401]`` again,
-in the same order, since the flow repeats exactly at 8 threads. Its outcome
-and a sign-off run of its layout are not recorded: the route had not finished
-when this record was written, so clean_r2 gives no sign-off figures, and the
-README's figures stay those of clean_r1.
+in the same order, since the flow repeats exactly at 8 threads. After the
+second, the route ran through without another DRT-1231 but ended with 385
+markers after 64 optimization iterations, as the first attempt's fourth route
+had, so the wider retry never came into play:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin col_op\[401\]$_DFF_P_/D does not have access point
+    ewu: eco: routing again without the wires of 1 cells at col_op\[401\]$_DFF_P_
+    ewu: router violations: 385
+    ewu: eco ss setup_wns 4.3 setup_tns 0.0 hold_wns 25.6 hold_tns 0.0
+    ewu: eco ff setup_wns 103.8 setup_tns 0.0 hold_wns 9.7 hold_tns 0.0
+
+The run was stopped before its sign-off, so clean_r2 gives no sign-off
+figures and the README's figures stay those of clean_r1. The markers were not
+located; the next step is to read ``reports/eco_drc.rpt`` of this layout and
+find what the ECO's legalization left around ``col_op[401]``.
