@@ -41,6 +41,9 @@ had, so the wider retry never came into play:
     ewu: eco ff setup_wns 103.8 setup_tns 0.0 hold_wns 9.7 hold_tns 0.0
 
 The run was stopped before its sign-off, so clean_r2 gives no sign-off
-figures and the README's figures stay those of clean_r1. The markers were not
-located; the next step is to read ``reports/eco_drc.rpt`` of this layout and
-find what the ECO's legalization left around ``col_op[401]``.
+figures and the README's figures stay those of clean_r1. The router's report lists 358 metal spacing markers, 21 shorts and 6
+end-of-line keep-outs, nearly all on M1 and M2 and spread over the strip and
+the channel above row 0 (y 560 to 590 um), where clean_r1's ECO routed clean.
+Their cause was not found. The next step is to compare the cells there with
+clean_r1's layout, starting with the leaves and buffers that the tree stage
+now places by script.
