@@ -76,14 +76,17 @@ while {[llength $level] > 1} {
 }
 
 # Run the trunk from the pin down the column channel. Its first repeater sits right below the pin,
-# because the port's weak driver would otherwise take a whole trunk step of wire.
+# because the port's weak driver would otherwise take a whole trunk step of wire. The trunk runs
+# beside the tree, not on its line: on one line its wires took the tracks next to those that feed
+# rows 0 to 3, and the coupling between them put rows 0 to 3 about 30 ps after rows 4 to 7.
+set trunk_x [expr {$middle_x + 2.5}]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set top_y [expr {[$pin_box yMin] / double($dbu) - $channel_y / 2}]
 lassign [lindex $level 0] root_y load
 set steps [expr {max(1, round(($top_y - $root_y) / $ewu::htree_step))}]
 for {set step 1} {$step <= $steps} {incr step} {
     set y [expr {$root_y + $step * ($top_y - $root_y) / $steps}]
-    set load [[clock_buffer clock_trunk_$step $middle_x $y $root [list $load]] findITerm A]
+    set load [[clock_buffer clock_trunk_$step $trunk_x $y $root [list $load]] findITerm A]
 }
 
 ewu::say "H-tree: $rows leaves, $depth levels above them, $steps trunk repeaters"
@@ -95,19 +98,28 @@ set twin [$block findInst clock_h1_0]
 set twin_y [expr {[lindex [$twin getLocation] 1] / double($dbu) + $row_height / double($dbu) * 4.5}]
 clock_buffer clock_strip_tap $middle_x $twin_y [[$twin findITerm A] getNet] $strip_roots
 
-# Route the H-tree at double width and spacing. In one route its wires in the column channel picked up
-# twice the capacitance from their neighbours, which put rows 0 to 3 about 30 ps after rows 4 to 7.
-set widths {}
+# Route the trunk and the H-tree above the leaves at double width and spacing, which halves their wires'
+# resistance and their coupling to each other in the column channel. The leaves' nets keep the
+# default rule, since they end on the tiles' clock pins. The rule is read back, since create_ndr takes
+# pairs of layers and values and leaves a malformed list at the default width with only a warning.
+create_ndr -name htree -width {M4:M7 *2} -spacing {M4:M7 *2}
+set htree_rule [$block findNonDefaultRule htree]
 foreach layer {M4 M5 M6 M7} {
-    set width [expr {2 * [[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
-    lappend widths $layer:$width
-}
-create_ndr -name htree -width $widths -spacing $widths
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|h\d|leaf_r)} [$inst getName]]} {
-        assign_ndr -ndr htree -net [[[$inst findITerm Y] getNet] getName]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set layer_rule [$htree_rule getLayerRule $tech_layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] != 2 * [$tech_layer getWidth]
+        || [$layer_rule getSpacing] != 2 * [$tech_layer getSpacing]} {
+        error "the H-tree's rule is not at double width and spacing on $layer"
     }
 }
+set ruled 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|h\d)} [$inst getName]]} {
+        assign_ndr -ndr htree -net [[[$inst findITerm Y] getNet] getName]
+        incr ruled
+    }
+}
+ewu::say "H-tree: $ruled nets at double width and spacing"
 
 # keep the H-tree from the repairs
 set tree [get_cells clock_*]
