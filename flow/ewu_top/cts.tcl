@@ -43,8 +43,11 @@ clock_tree_synthesis -root_buf $ewu::cts_root -buf_list $ewu::cts_buffers -sink_
     -sink_clustering_size 10 -sink_clustering_max_diameter 15 -sink_clustering_buffer $ewu::cts_leaf_buffer
 set strip_roots [$root getITerms]
 
-# Tile rows sit one pitch apart below the strip, and every leaf sits where the column channel
-# crosses the row channel above its row, so that both tiles of a row are the same distance away.
+# Tile rows sit one pitch apart below the strip. The H-tree runs down the column channel, and each
+# tile's leaf sits in the row channel above its tile, right over the tile's clock pin. The global router
+# keeps a net that drives register clock pins, as a leaf's does, on the signal layers, and one row's
+# leaf net from the column channel to both tiles ran 100 um on M2 with 70 ps of slew at the pins;
+# the H-tree's nets, which drive only buffers, stay on the clock layers.
 set first [[$block findInst u_tile_c0_r0] getBBox]
 set second [[$block findInst u_tile_c1_r0] getBBox]
 set lower [[$block findInst u_tile_c0_r1] getBBox]
@@ -53,13 +56,21 @@ set pitch_y [expr {([$first yMin] - [$lower yMin]) / double($dbu)}]
 set channel_y [expr {([$first yMin] - [$lower yMax]) / double($dbu)}]
 set row0_y [expr {[$first yMax] / double($dbu) + $channel_y / 2}]
 
-# build from the leaves up
+# build from the leaves up; each entry of a level holds a y and the inputs that its node drives
 set rows $ewu::tile_rows
 set level {}
+set leaves 0
 for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$row0_y - $row * $pitch_y}]
-    set leaf [clock_buffer clock_leaf_r$row $middle_x $y $root [dict values [dict get $tile_pins $row]]]
-    lappend level [list $y [$leaf findITerm A]]
+    set inputs {}
+    dict for {column pin} [dict get $tile_pins $row] {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set leaf [clock_buffer clock_leaf_r${row}_c$column $x $y $root [list $pin]]
+        lappend inputs [$leaf findITerm A]
+        incr leaves
+    }
+    lappend level [list $y $inputs]
 }
 
 # join pairs upward until one root is left
@@ -68,8 +79,8 @@ while {[llength $level] > 1} {
     set upper {}
     foreach {a b} $level {
         set y [expr {([lindex $a 0] + [lindex $b 0]) / 2}]
-        set inst [clock_buffer clock_h${depth}_[llength $upper] $middle_x $y $root [list [lindex $a 1] [lindex $b 1]]]
-        lappend upper [list $y [$inst findITerm A]]
+        set inst [clock_buffer clock_h${depth}_[llength $upper] $middle_x $y $root [concat [lindex $a 1] [lindex $b 1]]]
+        lappend upper [list $y [list [$inst findITerm A]]]
     }
     set level $upper
     incr depth
@@ -82,14 +93,14 @@ while {[llength $level] > 1} {
 set trunk_x [expr {$middle_x + 2.5}]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set top_y [expr {[$pin_box yMin] / double($dbu) - $channel_y / 2}]
-lassign [lindex $level 0] root_y load
+lassign [lindex $level 0] root_y loads
 set steps [expr {max(1, round(($top_y - $root_y) / $ewu::htree_step))}]
 for {set step 1} {$step <= $steps} {incr step} {
     set y [expr {$root_y + $step * ($top_y - $root_y) / $steps}]
-    set load [[clock_buffer clock_trunk_$step $trunk_x $y $root [list $load]] findITerm A]
+    set loads [list [[clock_buffer clock_trunk_$step $trunk_x $y $root $loads] findITerm A]]
 }
 
-ewu::say "H-tree: $rows leaves, $depth levels above them, $steps trunk repeaters"
+ewu::say "H-tree: $leaves leaves, $depth levels above them, $steps trunk repeaters"
 
 # The strip's tree, with its wide clock gate branches, takes about 90 ps longer than the tile's own,
 # so the strip is tapped one level higher than row 0's leaf. Its tap is a twin of the node that feeds
