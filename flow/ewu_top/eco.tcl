@@ -115,12 +115,21 @@ set_dont_touch $broadcast
 repair_timing -hold -hold_margin $ewu::top_hold_margin -max_utilization $ewu::max_utilization
 
 # The resizer leaves a few scan hops across the strip's tree (RSZ-0064). Each gets a buffer of its
-# own in front of its pin, a round at a time, until it meets the margin.
+# own in front of its pin, a round at a time, until it meets the margin. A pin whose setup slack could
+# not take a buffer's delay is left as it is: a buffer there took a path from m_axis_tready 14 ps
+# past setup at SS.
 set inserted 0
+set buffer_room 40.0
+set kept {}
 for {set round 0} {$round < 6} {incr round} {
     set late {}
     foreach pin [all_registers -data_pins] {
         if {[get_property $pin slack_min] < $ewu::top_hold_margin} {
+            if {[get_property $pin slack_max] < $eco_setup_margin + $buffer_room} {
+                dict set kept [get_full_name $pin] [format "hold %.1f ps, setup %.1f ps" \
+                    [get_property $pin slack_min] [get_property $pin slack_max]]
+                continue
+            }
             lappend late [get_full_name $pin]
         }
     }
@@ -136,6 +145,9 @@ for {set round 0} {$round < 6} {incr round} {
 unset_dont_touch $broadcast
 unset_dont_use $slvt_cells
 ewu::say "eco: $inserted hold buffers in front of pins"
+dict for {name slacks} $kept {
+    ewu::say "eco: no hold buffer at $name, without room for it in setup ($slacks)"
+}
 ewu::report_stage eco_sized
 
 # legalize the new and resized cells only
