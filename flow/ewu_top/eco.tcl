@@ -101,8 +101,7 @@ size_clock_drivers
 clock_pin_slew eco_clock
 
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
-# where SLVT may serve. Setup is repaired to 5 ps, since the whole top is routed again in detail below
-# and a new route moves setup by a few ps.
+# where SLVT may serve. Setup is repaired to 5 ps, since the new cells' routes move setup by a few ps.
 set eco_setup_margin 5
 repair_design -max_utilization $ewu::max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $ewu::max_utilization
@@ -154,31 +153,55 @@ ewu::report_stage eco_sized
 set changed [ewu::legalize_changed $before]
 ewu::say "eco: [llength $changed] cells added or resized"
 
-# Drop the wires of every net on a changed cell, clock nets included, and route those nets again
-# globally. The resizer has already dropped those of the nets it edited.
+# Drop the wires of every net on a changed cell, clock nets included. The resizer has already dropped
+# those of the nets it edited.
 set rerouted [ewu::drop_wires $changed {SIGNAL CLOCK}]
 ewu::say "eco: $rerouted more nets to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
-# Then drop every other signal and clock wire too, and route the whole top again in detail from the
-# kept guides, as the route stage does. Routing only the changed nets among the old wires stopped on
-# pins without an access point on nets that were not touched (DRT-1231), and after dropping their
-# cells' wires one such route ended with 385 markers that its iterations could not clear.
-set dropped 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
+# The router can stop on a pin without an access point on a net that was not touched (DRT-1231). The wires
+# of every net on that pin's cell are dropped and the route runs again. A pin that stays without one is
+# blocked by its neighbours' wires, so the second time the wires on every cell within 2 um go as well.
+# The error carries only its code, so the pin is read from this stage's log.
+set tried {}
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1} message]} {
+        break
     }
+    set stream [open $out/logs/eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stream]]
+    close $stream
+    set blocked [$block findInst [lindex $pins end]]
+    if {$blocked eq "NULL"} {
+        set blocked [$block findInst [string map {\\ {}} [lindex $pins end]]]
+    }
+    if {$attempt >= 5 || $blocked eq "NULL"} {
+        error $message
+    }
+    set cells [list $blocked]
+    if {[$blocked getName] in $tried} {
+        set box [$blocked getBBox]
+        set reach [expr {2 * $dbu}]
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach
+                && [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+                lappend cells $inst
+            }
+        }
+    }
+    lappend tried [$blocked getName]
+    ewu::drop_wires $cells {SIGNAL CLOCK}
+    ewu::say "eco: routing again without the wires of [llength $cells] cells at [$blocked getName]"
 }
-ewu::say "eco: $dropped routed nets dropped, to route again from their guides"
+ewu::say "router violations: [detailed_route_num_drvs]"
 
-# Fill the rows and join every cell to the supplies before the detailed route, as the route stage does.
+# Fill after routing, since fillers placed ahead of the router on a routed block leave it too little room.
 filler_placement $ewu::fill_cells
+
+# join every cell to the supplies
 set held [ewu::join_supplies]
 ewu::say "eco: $held dont_touch cells joined to the supplies"
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-ewu::say "router violations: [detailed_route_num_drvs]"
 
 # Write the layout and the database before extraction, which drops the router's patches.
 ewu::write_layout eco
