@@ -156,6 +156,24 @@ each run is in the file named in the first column.
      - 0
      - 385 router markers
      - not measured
+   * - `clean_r3 <clean_r3.rst>`_
+     - ewu_top
+     - route, extracted (H-tree rebuilt)
+     - -1.0
+     - -1.0
+     - +10.0
+     - 0
+     - 0 router markers
+     - 91,670.9 with the tiles
+   * - `clean_r3 <clean_r3.rst>`_
+     - ewu_top
+     - ECO, whole top routed again (stopped before sign-off)
+     - -57.7
+     - -317.8
+     - +5.9
+     - 0
+     - 0 router markers
+     - 91,688.6 with the tiles
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst

@@ -12,12 +12,11 @@ The tree stage now finds every far clock pin before it adds any leaf, and
 chain 9's lockup latch got its own leaf: the worst clock pin slew at SS after
 the tree fell from 124.9 ps to 63.9 ps, on the tiles' clock pins, which the
 H-tree's leaves drive (every register of the top within 45 ps). The H-tree
-was routed at double width and spacing. Its arrivals at SS after routing were
-within 4 ps of clean_r1's (row 0's leaf 340.3 ps, row 4's 312.3 ps), so the
-imbalance between the upper and lower halves of the H-tree did not come from
-coupling that wider spacing removes. The extracted resistance and routed
-layers of the trunk nets are the same as in top_r4, and the cause of their
-higher capacitance was not found.
+was meant to be routed at double width and spacing, but its rule was
+malformed and kept the default widths with no spacing (found in clean_r3), so
+the H-tree was routed as in clean_r1, and its arrivals at SS after routing
+were within 4 ps of clean_r1's (row 0's leaf 340.3 ps, row 4's 312.3 ps).
+This run did not test the wider rule; clean_r3 did, with its cause.
 
 The ECO's router stopped three times on DRT-1231, twice on
 ``col_op[401]$_DFF_P_/D``, whose access stayed blocked after its own cell's
