@@ -676,9 +676,14 @@ Clocking
 ========
 
 ``core_clk`` enters at the centre of the north edge. The top builds its own
-H-tree with buffers placed by script. A trunk on M7 runs down the channel
-between the columns, and symmetric branches in the row channels reach the
-sixteen tile clock pins. The strip's registers hang on a branch tapped near the
+H-tree with buffers placed by script. A trunk runs down the channel between
+the columns, 2.5 um beside the H-tree's own line, to the root in the middle
+of the column; the H-tree's nodes sit on the channel's centre line, and each
+tile has a leaf buffer in the row channel right over its clock pin. The nets
+that drive only buffers are routed on the clock layers (M4 to M7); those of
+the trunk and of the H-tree in the column channel at double width and
+spacing, and those out to the leaves, and the leaves' own short nets, at the
+default rule. The strip's registers hang on a branch tapped near the
 leaf of row 0. The tree stage chooses the tap and delays it against row 0 as
 the tile's timing view places it, counting the view's longest clock tree path
 because the H-tree drives the tile's clock pin with a slower edge than the view

@@ -109,10 +109,11 @@ set twin [$block findInst clock_h1_0]
 set twin_y [expr {[lindex [$twin getLocation] 1] / double($dbu) + $row_height / double($dbu) * 4.5}]
 clock_buffer clock_strip_tap $middle_x $twin_y [[$twin findITerm A] getNet] $strip_roots
 
-# Route the trunk and the H-tree above the leaves at double width and spacing, which halves their wires'
-# resistance and their coupling to each other in the column channel. The leaves' nets keep the
-# default rule, since they end on the tiles' clock pins. The rule is read back, since create_ndr takes
-# pairs of layers and values and leaves a malformed list at the default width with only a warning.
+# Route the trunk and the H-tree's nets in the column channel at double width and spacing, which halves
+# their wires' resistance and their coupling to each other there. The nets that reach out to the leaves
+# keep the default rule: at double width they jogged through the crowded channel above row 0 and left
+# six markers of the rect-only rule on M5. The rule is read back, since create_ndr takes pairs of layers
+# and values and leaves a malformed list at the default width with only a warning.
 create_ndr -name htree -width {M4:M7 *2} -spacing {M4:M7 *2}
 set htree_rule [$block findNonDefaultRule htree]
 foreach layer {M4 M5 M6 M7} {
@@ -125,8 +126,18 @@ foreach layer {M4 M5 M6 M7} {
 }
 set ruled 0
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|h\d)} [$inst getName]]} {
-        assign_ndr -ndr htree -net [[[$inst findITerm Y] getNet] getName]
+    if {![regexp {^clock_(trunk|h\d)} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set to_leaf 0
+    foreach iterm [$net getITerms] {
+        if {[string match clock_leaf_* [[$iterm getInst] getName]]} {
+            set to_leaf 1
+        }
+    }
+    if {!$to_leaf} {
+        assign_ndr -ndr htree -net [$net getName]
         incr ruled
     }
 }
