@@ -7,14 +7,20 @@ set_thread_count $ewu::threads
 set out [ewu::build_dir]
 source flow/ewu_top/clock.tcl
 
-# routed top with its own extraction
-ewu::open_clocked final $ewu::flow_sdc
+# The ECO runs in up to two rounds. The first starts from the routed top with its own extraction. Its
+# repairs judge new and rerouted nets by estimate, and one such net, from m_axis_tready's port buffer
+# across the strip, read 27 ps slower once routed. So where the first round leaves a miss, a second
+# round starts from its routed and extracted layout, where those nets have their real wires.
+set eco_round [expr {[info exists ::env(EWU_ECO_ROUND)] ? $::env(EWU_ECO_ROUND) : 1}]
+set from [expr {$eco_round == 1 ? "final" : "eco"}]
+set tag [expr {$eco_round == 1 ? "eco" : "eco_round2"}]
+ewu::open_clocked $from $ewu::flow_sdc
 ewu::set_parasitics
 ewu::set_dont_use_cells
-ewu::read_parasitics final
-ewu::report_stage eco_start
-report_strip eco_start
-clock_pin_slew eco_start
+ewu::read_parasitics $from
+ewu::report_stage ${tag}_start
+report_strip ${tag}_start
+clock_pin_slew ${tag}_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -26,79 +32,82 @@ set before [ewu::masters]
 set_routing_layers -signal $ewu::min_layer-$ewu::top_layer -clock $ewu::clock_min_layer-$ewu::top_layer
 global_route -start_incremental
 
-# Delay the strip's tap until the strip and row 0 are clocked nearest together at both corners. The
-# offsets come from flat timing of the routed top and the routed tile, since the tile's timing view
-# misplaces row 0's registers by up to 30 ps. Each delay buffer's share is read here at each corner.
-set stream [open $out/reports/strip_offset.txt]
-set flat {}
-foreach line [split [read $stream] \n] {
-    if {[regexp {^(\S+) strip_minus_row0 ([-0-9.]+)$} $line -> corner offset]} {
-        dict set flat $corner $offset
-    }
-}
-close $stream
-foreach corner $ewu::corners {
-    if {![dict exists $flat $corner]} {
-        error "eco: $out/reports/strip_offset.txt has no offset for $corner"
-    }
-}
-proc strip_means {} {
-    set means {}
-    foreach corner $ewu::corners {
-        dict set means $corner [mean_clock_arrival core_clk $corner]
-    }
-    return $means
-}
-proc worst_offset {flat start means} {
-    set worst 0.0
-    dict for {corner offset} $flat {
-        set moved [expr {$offset + [dict get $means $corner] - [dict get $start $corner]}]
-        set worst [expr {max($worst, abs($moved))}]
-    }
-    return $worst
-}
-set start [strip_means]
-set worst [worst_offset $flat $start $start]
-set tap [[$block findInst clock_strip_tap] findITerm A]
-set delay_master [[ord::get_db] findMaster $ewu::strip_delay_buffer]
-set delays 0
-while {$delays < 6} {
-    set name clock_strip_eco_$delays
-    set feed [$tap getNet]
-    lassign [[$tap getInst] getLocation] x y
-    set buffer [clock_buffer $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $feed [list $tap] $delay_master]
-    set delayed [$tap getNet]
-    $buffer setDoNotTouch 1
-    set trial [worst_offset $flat $start [strip_means]]
-    if {$trial >= $worst} {
-        set tap_cell [$tap getInst]
-        set feed_held [$feed isDoNotTouch]
-        foreach object [list $tap_cell $buffer $feed $delayed] {
-            $object setDoNotTouch 0
+# In the first round, delay the strip's tap until the strip and row 0 are clocked nearest together at
+# both corners. The offsets come from flat timing of the routed top and the routed tile, since the tile's
+# timing view misplaces row 0's registers by up to 30 ps. Each delay buffer's share is read here at each
+# corner.
+if {$eco_round == 1} {
+    set stream [open $out/reports/strip_offset.txt]
+    set flat {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+) strip_minus_row0 ([-0-9.]+)$} $line -> corner offset]} {
+            dict set flat $corner $offset
         }
-        $tap disconnect
-        odb::dbInst_destroy $buffer
-        $tap connect $feed
-        odb::dbNet_destroy $delayed
-        $tap_cell setDoNotTouch 1
-        $feed setDoNotTouch $feed_held
-        break
     }
-    set worst $trial
-    incr delays
-}
-set means [strip_means]
-foreach corner $ewu::corners {
-    set moved [expr {[dict get $flat $corner] + [dict get $means $corner] - [dict get $start $corner]}]
-    ewu::say [format "eco: strip tap with %d delay buffers, %s flat offset %.1f ps from %.1f ps" \
-        $delays $corner $moved [dict get $flat $corner]]
+    close $stream
+    foreach corner $ewu::corners {
+        if {![dict exists $flat $corner]} {
+            error "eco: $out/reports/strip_offset.txt has no offset for $corner"
+        }
+    }
+    proc strip_means {} {
+        set means {}
+        foreach corner $ewu::corners {
+            dict set means $corner [mean_clock_arrival core_clk $corner]
+        }
+        return $means
+    }
+    proc worst_offset {flat start means} {
+        set worst 0.0
+        dict for {corner offset} $flat {
+            set moved [expr {$offset + [dict get $means $corner] - [dict get $start $corner]}]
+            set worst [expr {max($worst, abs($moved))}]
+        }
+        return $worst
+    }
+    set start [strip_means]
+    set worst [worst_offset $flat $start $start]
+    set tap [[$block findInst clock_strip_tap] findITerm A]
+    set delay_master [[ord::get_db] findMaster $ewu::strip_delay_buffer]
+    set delays 0
+    while {$delays < 6} {
+        set name clock_strip_eco_$delays
+        set feed [$tap getNet]
+        lassign [[$tap getInst] getLocation] x y
+        set buffer [clock_buffer $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $feed [list $tap] $delay_master]
+        set delayed [$tap getNet]
+        $buffer setDoNotTouch 1
+        set trial [worst_offset $flat $start [strip_means]]
+        if {$trial >= $worst} {
+            set tap_cell [$tap getInst]
+            set feed_held [$feed isDoNotTouch]
+            foreach object [list $tap_cell $buffer $feed $delayed] {
+                $object setDoNotTouch 0
+            }
+            $tap disconnect
+            odb::dbInst_destroy $buffer
+            $tap connect $feed
+            odb::dbNet_destroy $delayed
+            $tap_cell setDoNotTouch 1
+            $feed setDoNotTouch $feed_held
+            break
+        }
+        set worst $trial
+        incr delays
+    }
+    set means [strip_means]
+    foreach corner $ewu::corners {
+        set moved [expr {[dict get $flat $corner] + [dict get $means $corner] - [dict get $start $corner]}]
+        ewu::say [format "eco: strip tap with %d delay buffers, %s flat offset %.1f ps from %.1f ps" \
+            $delays $corner $moved [dict get $flat $corner]]
+    }
 }
 
 # Size up each clock buffer that still drives a clock pin beyond the slew target on the extracted wires.
 # A leaf added here would move its register's clock past the hold repair below, so leaves are added
 # only in the tree stage.
 size_clock_drivers
-clock_pin_slew eco_clock
+clock_pin_slew ${tag}_clock
 
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
 # where SLVT may serve. Setup is repaired to 5 ps, since the new cells' routes move setup by a few ps.
@@ -147,7 +156,7 @@ ewu::say "eco: $inserted hold buffers in front of pins"
 dict for {name slacks} $kept {
     ewu::say "eco: no hold buffer at $name, without room for it in setup ($slacks)"
 }
-ewu::report_stage eco_sized
+ewu::report_stage ${tag}_sized
 
 # legalize the new and resized cells only
 set changed [ewu::legalize_changed $before]
@@ -213,3 +222,20 @@ report_strip eco
 clock_pin_slew eco
 write_sdc -no_timestamp $out/eco.sdc
 ewu::stream eco
+
+# start the second round where the first left a miss
+if {$eco_round == 1} {
+    set misses {}
+    foreach corner $ewu::corners {
+        foreach {kind path} {setup max hold min} {
+            set slack [expr {1e12 * [sta::worst_slack_scene $corner $path]}]
+            if {$slack < 0} {
+                lappend misses [format "%s %s %.1f ps" $kind $corner $slack]
+            }
+        }
+    }
+    if {[llength $misses]} {
+        ewu::say "eco: [join $misses {, }] left, so a second round starts from this layout"
+        exec env EWU_ECO_ROUND=2 openroad -no_splash -exit flow/ewu_top/eco.tcl >@ stdout 2>@ stderr
+    }
+}
