@@ -166,6 +166,41 @@ ewu::say "eco: [llength $changed] cells added or resized"
 # those of the nets it edited.
 set rerouted [ewu::drop_wires $changed {SIGNAL CLOCK}]
 ewu::say "eco: $rerouted more nets to route again"
+
+# The router also stopped on pins of unchanged cells beside the changed ones (DRT-1231), whose access
+# the old wires around them blocked, and after such a stop one route ended with 385 markers. So the
+# signal wires of every standard cell within 1.5 um of a changed cell are dropped as well; their clock
+# nets keep their wires and rules.
+set reach [expr {round(1.5 * $dbu)}]
+set bucket_size [expr {10 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
+}
+set neighbours {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $reach) / $bucket_size - 1}]} {$bx <= ([$box xMax] + $reach) / $bucket_size} {incr bx} {
+        for {set by [expr {([$box yMin] - $reach) / $bucket_size - 1}]} {$by <= ([$box yMax] + $reach) / $bucket_size} {incr by} {
+            if {![dict exists $buckets $bx,$by]} {
+                continue
+            }
+            foreach other [dict get $buckets $bx,$by] {
+                set near [$other getBBox]
+                if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach
+                    && [$near yMax] >= [$box yMin] - $reach && [$near yMin] <= [$box yMax] + $reach} {
+                    dict set neighbours [$other getName] $other
+                }
+            }
+        }
+    }
+}
+set cleared [ewu::drop_wires [dict values $neighbours] {SIGNAL}]
+ewu::say "eco: $cleared signal nets of [dict size $neighbours] cells beside them to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
 # The router can stop on a pin without an access point on a net that was not touched (DRT-1231). The wires
