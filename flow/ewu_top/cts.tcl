@@ -109,19 +109,25 @@ set twin [$block findInst clock_h1_0]
 set twin_y [expr {[lindex [$twin getLocation] 1] / double($dbu) + $row_height / double($dbu) * 4.5}]
 clock_buffer clock_strip_tap $middle_x $twin_y [[$twin findITerm A] getNet] $strip_roots
 
-# Route the trunk and the H-tree's nets in the column channel at double width and spacing, which halves
-# their wires' resistance and their coupling to each other there. The nets that reach out to the leaves
-# keep the default rule: at double width they jogged through the crowded channel above row 0 and left
-# six markers of the rect-only rule on M5. The rule is read back, since create_ndr takes pairs of layers
-# and values and leaves a malformed list at the default width with only a warning.
-create_ndr -name htree -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the trunk and the H-tree's nets in the column channel at double spacing on M4 to M7, and at double
+# width on the upright layers M5 and M7 that carry their long runs, which halves those wires' resistance
+# and their coupling to each other there. The deck forbids an M4 wire whose width is an even multiple of
+# the minimum (M4.W.3, 12 markers on the double-width rule in clean_r4), so M4 and M6 keep the default
+# width. The nets that reach out to the leaves keep the default rule: at double width they jogged
+# through the crowded channel above row 0 and left six markers of the rect-only rule on M5. The rule is
+# read back, since create_ndr takes pairs of layers and values and leaves a malformed list at the
+# default width with only a warning.
+set ruled_layers {M4 M5 M6 M7}
+set wide {M5 M7}
+create_ndr -name htree -width {M4 *1 M5 *2 M6 *1 M7 *2} -spacing {M4:M7 *2}
 set htree_rule [$block findNonDefaultRule htree]
-foreach layer {M4 M5 M6 M7} {
+foreach layer $ruled_layers {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set layer_rule [$htree_rule getLayerRule $tech_layer]
-    if {$layer_rule eq "NULL" || [$layer_rule getWidth] != 2 * [$tech_layer getWidth]
+    set factor [expr {$layer in $wide ? 2 : 1}]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] != $factor * [$tech_layer getWidth]
         || [$layer_rule getSpacing] != 2 * [$tech_layer getSpacing]} {
-        error "the H-tree's rule is not at double width and spacing on $layer"
+        error "the H-tree's rule is not at $factor times the width and double spacing on $layer"
     }
 }
 set ruled 0
@@ -141,7 +147,7 @@ foreach inst [$block getInsts] {
         incr ruled
     }
 }
-ewu::say "H-tree: $ruled nets at double width and spacing"
+ewu::say "H-tree: $ruled nets at double spacing, and double width on M5 and M7"
 
 # keep the H-tree from the repairs
 set tree [get_cells clock_*]
