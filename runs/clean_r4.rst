@@ -56,13 +56,22 @@ Sign-off and own checks
     FAIL  slack   setup/func/SS: -0.02112 ns, m_axis_tready to u_out_fifo.stored[0]$_SDFFE_PN0P_/D; 10 of 11325 endpoints miss
     FAIL  clocks  nothing fails under the pending rows ewu_top:clocks:slew/func/TT and slew/shift/TT: remove the rows
     FAIL  routing rules/Rect_Only/M5: 6, clock_h0_0_net
+    FAIL  drc     rule/M4.W.3: 12 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+                  at (149.96, 568.28), (150.18, 568.28), (102.56, 596.80) and 9 more
+                  rule/M5.AUX.3: 2 of 'M5 may not bend' at (144.00, 576.94), (144.02, 576.94)
+    SIGNOFF FAIL ewu_top (not signed off): 25 passed; failed: routing, drc, slack, clocks
 
     check-clock ss: core_clk: 46475 registers, insertion 448.9 to 574.9 ps, skew 126.0 ps (FAIL: skew)
     check-clock ff: core_clk: insertion 312.4 to 399.4 ps, skew 87.0 ps (PASS)
     strip to row 0 (SS): strip mean 529.4 ps, row 0 mean 523.5 ps, difference 5.9 ps
 
-Every other sign-off check passed, among them hold at FF (+9.1 ps), IR, LVS
-and power. Flat timing passed in both modes at SS and FF.
+The deck's M4.W.3 markers lie on the H-tree rule's double-width M4 wires
+(the trunk's first repeater at the clock pin, and a leaf feed of row 0), and
+the M5 bends on the rect-only markers' places: the deck forbids an M4 wire at
+an even multiple of its minimum width, so the tree stage now keeps M4 and M6
+at the default width in that rule and doubles the width only on M5 and M7
+(commit c432fdd). Every other sign-off check passed, among them hold at FF
+(+9.1 ps), IR, LVS and power. Flat timing passed in both modes at SS and FF.
 
 The flat insertion delay now meets its limit (574.9 ps against 595 ps; 619.6 ps
 in clean_r1), and the latest registers are the strip's: the output FIFO's
