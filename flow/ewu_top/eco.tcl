@@ -207,36 +207,54 @@ global_route -end_incremental -guide_file $out/eco.guide
 # of every net on that pin's cell are dropped and the route runs again. A pin that stays without one is
 # blocked by its neighbours' wires, so the second time the wires on every cell within 2 um go as well.
 # The error carries only its code, so the pin is read from this stage's log.
+# The router reports every such pin of one pass before it stops, so each retry takes all the pins that
+# the last pass named, read from the part of the log after the earlier passes.
+proc access_failures {log} {
+    set stream [open $log]
+    set names {}
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stream]] {
+        lappend names $name
+    }
+    close $stream
+    return $names
+}
+set seen [llength [access_failures $out/logs/eco.log]]
 set tried {}
 for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1} message]} {
         break
     }
-    set stream [open $out/logs/eco.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stream]]
-    close $stream
-    set blocked [$block findInst [lindex $pins end]]
-    if {$blocked eq "NULL"} {
-        set blocked [$block findInst [string map {\\ {}} [lindex $pins end]]]
-    }
-    if {$attempt >= 5 || $blocked eq "NULL"} {
+    set names [access_failures $out/logs/eco.log]
+    set failed [lrange $names $seen end]
+    set seen [llength $names]
+    if {$attempt >= 5 || ![llength $failed]} {
         error $message
     }
-    set cells [list $blocked]
-    if {[$blocked getName] in $tried} {
-        set box [$blocked getBBox]
-        set reach [expr {2 * $dbu}]
-        foreach inst [$block getInsts] {
-            set other [$inst getBBox]
-            if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach
-                && [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
-                lappend cells $inst
+    set cells {}
+    foreach name $failed {
+        set blocked [$block findInst $name]
+        if {$blocked eq "NULL"} {
+            set blocked [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$blocked eq "NULL"} {
+            error $message
+        }
+        lappend cells $blocked
+        if {[$blocked getName] in $tried} {
+            set box [$blocked getBBox]
+            set reach [expr {2 * $dbu}]
+            foreach inst [$block getInsts] {
+                set other [$inst getBBox]
+                if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach
+                    && [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+                    lappend cells $inst
+                }
             }
         }
+        lappend tried [$blocked getName]
     }
-    lappend tried [$blocked getName]
     ewu::drop_wires $cells {SIGNAL CLOCK}
-    ewu::say "eco: routing again without the wires of [llength $cells] cells at [$blocked getName]"
+    ewu::say "eco: routing again without the wires of [llength $cells] cells at [join $failed {, }]"
 }
 ewu::say "router violations: [detailed_route_num_drvs]"
 
