@@ -174,6 +174,33 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers
      - 91,688.6 with the tiles
+   * - `clean_r4 <clean_r4.rst>`_
+     - ewu_top
+     - route, extracted (a leaf for each tile)
+     - +1.2
+     - 0
+     - +9.4
+     - 0
+     - 6 router markers (rect-only, M5)
+     - 91,672.0 with the tiles
+   * - `clean_r4 <clean_r4.rst>`_
+     - ewu_top
+     - ECO (sign-off)
+     - -21.1
+     - -92.5
+     - +9.1
+     - 0
+     - 6 routing markers, 14 DRC markers
+     - 91,691.3 with the tiles
+   * - `clean_r5 <clean_r5.rst>`_
+     - ewu_top
+     - route, extracted (leaves' feeds at the default rule)
+     - +2.3
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers
+     - 91,672.8 with the tiles
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst

@@ -14,33 +14,42 @@ own 500 MHz clock, and the stream ports.
 The tile is **signed off and released**: from an empty build, `signoff run
 signoff/ewu_tile.toml` ends in SIGNOFF PASS on its ECO layout, and `signoff
 run --release` on the same layout in SIGNOFF PASS, with the tile's own
-testbench as its sign-off bench. The top is routed, streamed to GDS and
-passes 28 of its 29 sign-off checks, but it is **not signed off**: the
-sign-off's clock check finds 97.1 ps of clock slew at TT on one lockup latch,
-and the own clock check finds 619.6 ps of insertion and 117.8 ps of skew at
-SS against 595 ps and 100 ps. Each miss is listed in `signoff/pending` with
-its figure. RTL is frozen (see the specification, section Floorplan).
+testbench as its sign-off bench. The top is routed, streamed to GDS and its
+release layout (run clean_r1) passes 28 of its 29 sign-off checks, but it is
+**not signed off**. Since clean_r1 the top's clock tree has been rebuilt
+(runs clean_r3 to clean_r5): the flat insertion delay now meets its limit and
+no clock pin is over the sign-off's slew limit, but the flat skew still
+misses (126.0 ps at SS against 100 ps, from the strip's own tree), and the
+last top layout that went through sign-off (clean_r4) missed setup at SS by
+21.1 ps on `m_axis_tready` and failed DRC and routing on the H-tree's
+double-width wires. The flow has been changed for each of those three
+sign-off misses, but no run has yet taken the changed flow through sign-off.
+Each miss is listed in `signoff/pending` with its figure. RTL is frozen (see
+the specification, section Floorplan).
 
 ## Targets and results
 
 Figures marked *signoff* come from `signoff run` on the level named, and the
-others from the project's own checks (`make check-all`), all in run clean_r1
+others from the project's own checks (`make check-all`), in run clean_r1
 (`make signoff SIGNOFF_RECORD=--record` from an empty build, last at commit
-b1dd558, see runs/clean_r1.rst and the section Release 1.0). Setup is at SS (0.63 V, 100 C) and hold at
+b1dd558, see runs/clean_r1.rst and the section Release 1.0) unless a row names
+clean_r4. Run clean_r4 rebuilt the top from its tree stage at commit 99b0062,
+with its ECO stage at c28b435 (runs/clean_r4.rst); its tile was clean_r1's,
+signed off again with the same figures. Setup is at SS (0.63 V, 100 C) and hold at
 FF, with 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, tile | 1.0 GHz | setup +0.93 ps, hold +11.3 ps, both modes and every corner (*signoff*) | runs/clean_r1.rst |
-| clock, top | 1.0 GHz | setup +10.5 ps, hold +4.6 ps, both modes and every corner (*signoff*) | runs/clean_r1.rst |
+| clock, top | 1.0 GHz | setup +10.5 ps, hold +4.6 ps, both modes and every corner (*signoff*); clean_r4: **setup -21.1 ps at SS** on `m_axis_tready` (open), hold +9.1 ps | runs/clean_r1.rst, runs/clean_r4.rst |
 | throughput | 32 elements/ns | 32 (`bench_elements_per_ns`) | top-level testbench, workload run |
 | latency | ≤ 45 cycles | 22 (`bench_latency_cycles`) | top-level testbench, workload run |
 | engine size | about 396,000 cells | 396,648 placed (16 × 23,443 + 21,560), 323,002 logic cells (*signoff*, `all_levels_cells`) | specification, section Size |
 | tile outline | about 3:2 at 52% | 90.288 × 61.020 um, 52.0% | `make check-utilization` |
-| clock insertion | ≤ 595 ps | **501.8 to 619.6 ps at SS** (open), 352.9 to 441.0 ps at FF, flat over every register | `make check-clock` |
-| clock skew | ≤ 100 ps over tiles and top | **117.8 ps at SS** (open), 88.1 ps at FF | `make check-clock` |
-| strip to row 0 | ≤ 40 ps | +3.6 ps at SS | `make check-clock` |
-| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 21.3 ps; top **97.1 ps** on chain 9's lockup latch (open) | *signoff* |
+| clock insertion | ≤ 595 ps | 448.9 to 574.9 ps at SS and 312.4 to 399.4 ps at FF in clean_r4 (meets); 501.8 to 619.6 ps at SS in clean_r1, flat over every register | `make check-clock` |
+| clock skew | ≤ 100 ps over tiles and top | **126.0 ps at SS** (open) and 87.0 ps at FF in clean_r4; 117.8 ps and 88.1 ps in clean_r1 | `make check-clock` |
+| strip to row 0 | ≤ 40 ps | +5.9 ps at SS in clean_r4, +3.6 ps in clean_r1 | `make check-clock` |
+| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 21.3 ps; top: every pin within 60 ps in clean_r4; 97.1 ps on chain 9's lockup latch in clean_r1 | *signoff* |
 | SLVT share | ≤ 28% | tile 3.5%, top 3.7% | `make check-slvt` |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.22%, top 1.33% (9.3 mV on VSS) (*signoff*) | runs/top_r5.rst |
 | DRC, LVS | no error beyond a stock block's | both levels pass (*signoff*) | |
@@ -69,38 +78,63 @@ and the top's flow did not change between dcf508a and b1dd558
 
 `signoff run signoff/ewu_tile.toml --release` ended in SIGNOFF PASS on the
 tile of clean_r1. The top is not signed off, so it was not given a release
-run; the release goes on from its best routed database, the ECO layout of
-clean_r1, with its three pending items (clock slew at TT 97.1 ps on one
-lockup latch, clock insertion 619.6 ps and skew 117.8 ps at SS). `make
-handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
-and FF, netlists with and without supplies, SPEF and the SDC of each mode)
-into `build/handoff`, and `make check-views` compares the top's Liberty with
-the routed layout. Nothing built is committed.
+run. Its best signed-off figures are those of clean_r1's ECO layout (28 of 29
+checks; open there: clock slew at TT on one lockup latch, insertion and skew at
+SS). The top's flow has changed since clean_r1 in its tree and ECO stages (the
+H-tree, a leaf for each tile, the ECO's rounds and router retries), so `make
+signoff` at this commit rebuilds the top with that flow, which no run has yet
+taken through sign-off (runs clean_r4 and clean_r5). `make handoff` writes the
+hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists
+with and without supplies, SPEF and the SDC of each mode) into
+`build/handoff`, and `make check-views` compares the top's Liberty with the
+routed layout; the views checked so far are those of clean_r1's layout.
+Nothing built is committed.
 
 ## What is closed and what is open
 
 Closed in this release: the VSS drop in the channel above row 0 (the rail on
 each channel's edge row now has its vias, and the power grid stage checks
 every rail by query, runs/top_r5.rst); clock slew at TT on the north skids
-(clusters of 10 sinks within 15 um); the strip's offset from row 0 (set in the
-ECO stage from flat timing at SS and FF, now +3.6 ps); one ECO stage at the
-top, since the flow constraints time the scan inputs at the shift rate; flat
-timing of every path group in both modes, with the tile's hold margin raised
-so that no tile path is below +10.9 ps flat; the repeated route, views and
-ECO steps as procedures of the flow library (the tile rebuilt byte-identical
-up to its ECO); the tile's own testbench as its sign-off bench, so that the
-release bars of both levels are met by each level's own bench; the reset
-synchronizers' second flops stated as a scan exception; the FMA's anticipator
-bound proved on the full 79-bit sum (`make prove`, runs/prove_lza.rst); and
-the hand-off views with their check.
+(clusters of 10 sinks within 15 um), on chain 9's lockup latch (far clock pins
+found before any leaf is added) and on the tiles' clock pins (a leaf for each
+tile over its pin): the sign-off's clock check found no pin over 60 ps in
+clean_r4; the flat insertion delay (448.9 to 574.9 ps at SS in clean_r4,
+against 595 ps: the trunk now runs beside the H-tree instead of on the tracks
+next to the wires that feed rows 0 to 3, and the H-tree's rule, malformed in
+clean_r2, now applies; runs/clean_r3.rst); the strip's offset from row 0
+(set in the ECO stage from flat timing at SS and FF, +5.9 ps in clean_r4);
+one ECO stage at the top, since the flow constraints time the scan inputs at
+the shift rate; flat timing of every path group in both modes, with the
+tile's hold margin raised so that no tile path is below +10.9 ps flat; the
+repeated route, views and ECO steps as procedures of the flow library (the
+tile rebuilt byte-identical up to its ECO); the tile's own testbench as its
+sign-off bench, so that the release bars of both levels are met by each
+level's own bench; the reset synchronizers' second flops stated as a scan
+exception; the FMA's anticipator bound proved on the full 79-bit sum (`make
+prove`, runs/prove_lza.rst); and the hand-off views with their check.
 
-Open, each in `signoff/pending` with its figure: clock slew at TT on chain 9's
-lockup latch (97.1 ps against 60 ps), and the flat clock insertion (619.6 ps)
-and skew (117.8 ps) at SS, caused by the H-tree reaching rows 0 to 3 about
-30 ps after rows 4 to 7 (runs/clean_r1.rst). The flow's fixes for them (far
-clock pins found before any leaf is added, the H-tree at double width and
-spacing, a wider DRT-1231 retry) are in this release and their run is
-recorded in runs/clean_r2.rst.
+Open, each in `signoff/pending` with its figure:
+
+- Flat clock skew at SS: 126.0 ps against 100 ps in clean_r4. The tiles'
+  clock pins are now reached within 10 ps of each other (clean_r5's route),
+  but the strip's own tree spreads its registers from about 480 ps to 575 ps:
+  the output FIFO's clock-gated head slices come about 80 ps after its
+  ungated registers. The ECO sets the strip's tap for the strip's mean
+  against row 0's, not for the skew, and a spread of about 95 ps inside the
+  strip leaves little room either way: the strip's tree has to be balanced. Three attempts on the skew have been run (the H-tree's rule
+  and trunk, clean_r3; a leaf for each tile, clean_r4; the leaves' feeds at
+  the default rule, clean_r5), and each removed a cause in the H-tree.
+- Setup at SS on `m_axis_tready` into the output FIFO's stored registers:
+  -21.1 ps in clean_r4's sign-off (10 endpoints). The ECO's repairs judge a
+  rerouted net by estimate, and the net from the port buffer at the east edge
+  read about 27 ps slower once routed. The ECO stage now runs a second round
+  from its own extracted layout where the first leaves a miss; tried on a
+  copy of clean_r4's layout, that round took the flow's setup from -25.0 ps
+  to -14.0 ps, so it does not close the miss alone.
+- DRC and routing markers on the H-tree's double-width wires in clean_r4 (12
+  of M4.W.3, 2 of M5.AUX.3, 6 rect-only on M5). The rule now keeps M4 and M6
+  at the default width and the leaves' feeds at the default rule (0 router
+  markers in clean_r5's route); no sign-off has yet run on that layout.
 
 Weaknesses found by reasoning or by a probe, each still open: the anticipator
 proof leaves out a zero sum with the +1 of a subtraction, argued by hand, and
@@ -111,7 +145,9 @@ clock-tree arcs are not usable (doc/integration.rst); flat timing in shift
 mode moves the scan enable's case analysis from the port to the scan flops,
 because OpenSTA passes no clock through a clock gate whose test enable is held
 at 1; and the top's ECO router stops on a pin without an access point
-(DRT-1231) in most runs, which the ECO stage retries.
+(DRT-1231) in most runs, even with the signal wires of every cell beside a
+changed one dropped first (clean_r5); the ECO stage retries, and each retry
+reroutes all of the ECO's nets again, about 20 minutes a pass at the top.
 
 ## Using the repository
 
