@@ -703,45 +703,58 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - figure, at SS
      - budget
      - measured (clean_r1)
+     - measured (clean_r4, clean_r5)
      - specification's limit
    * - H-tree, clock pin to tile clock pin
      - 340 ps
      - 322 to 327 ps in rows 4 to 7, 362 to 366 ps in rows 0 to 3
+     - 261 to 306 ps (clean_r4), 274 to 284 ps (clean_r5's route)
      - none
    * - tile's own tree, clock pin to latest register
      - 255 ps
      - 254 ps in flat timing (mean 224 ps)
+     - the same tile
      - none
    * - insertion delay, total
      - 595 ps
      - 501.8 to 619.6 ps
+     - 448.9 to 574.9 ps (clean_r4)
      - 595 ps
    * - skew inside a tile
      - 80 ps
      - 79 ps
+     - the same tile
      - none
    * - spread of the H-tree over the rows
      - 20 ps
      - 44 ps
+     - 45 ps (clean_r4), 10 ps (clean_r5's route)
      - none
    * - strip to row 0, mean arrivals
      - 40 ps
      - 3.6 ps
+     - 5.9 ps (clean_r4)
      - none
    * - skew across all tiles and the top
      - 100 ps
      - 117.8 ps
+     - 126.0 ps (clean_r4)
      - 100 ps
 
 The plan's budgets (300 ps for the top, 150 ps for the tile and 40 ps of skew)
 were set before either tree existed. The tile's tree measures 224 ps on average
 and 79 ps of skew in the tile's own sign-off, and reaches its latest register
 254 ps after its clock pin in flat timing, so the budgets above give the tile 255 ps and 80 ps and
-leave the H-tree 340 ps and 20 ps. The H-tree of clean_r1 meets its budget in
-rows 4 to 7 but runs 26 ps over it in rows 0 to 3, which takes the whole
-array 24.6 ps over the insertion limit and 17.8 ps over the skew limit at SS.
-At FF every figure is within its limit (insertion 352.9 to 441.0 ps, skew
-88.1 ps).
+leave the H-tree 340 ps and 20 ps. In clean_r1 the H-tree ran 26 ps over its
+budget in rows 0 to 3, where its trunk shared the tracks of the wires that feed
+them; with the trunk beside the tree and the column channel's H-tree nets at
+double width and spacing it meets its budget, and with a leaf for each tile
+its spread is 10 ps (clean_r5's route). The total skew still misses in
+clean_r4, because the strip's own tree spreads its registers over about 95 ps
+(the output FIFO's clock-gated head slices about 80 ps after its ungated
+registers), which the budgets above do not yet carry: the strip needs a
+budget of its own, about 20 ps, and a tree balanced to it. At FF every figure
+is within its limit (clean_r4: insertion 312.4 to 399.4 ps, skew 87.0 ps).
 
 ``fabric_clk`` has a small tree of its own in the west end of the strip. In
 scan shift every clock runs at 100 MHz.
