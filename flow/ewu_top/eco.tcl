@@ -112,7 +112,8 @@ clock_pin_slew ${tag}_clock
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
 # where SLVT may serve. Setup is repaired to 5 ps, since the new cells' routes move setup by a few ps.
 set eco_setup_margin 5
-repair_design -max_utilization $ewu::max_utilization
+# The second round repairs slew with a 10% margin, since its own reroute moves slew again.
+repair_design -max_utilization $ewu::max_utilization -slew_margin [expr {$eco_round == 1 ? 0 : 10}]
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $ewu::max_utilization
 
 # Repair hold with LVT buffers, and keep them off the row-0 broadcast, whose hold the tile fixes.
@@ -276,7 +277,7 @@ clock_pin_slew eco
 write_sdc -no_timestamp $out/eco.sdc
 ewu::stream eco
 
-# start the second round where the first left a miss
+# start the second round where the first left a timing or electrical miss
 if {$eco_round == 1} {
     set misses {}
     foreach corner $ewu::corners {
@@ -286,6 +287,16 @@ if {$eco_round == 1} {
                 lappend misses [format "%s %s %.1f ps" $kind $corner $slack]
             }
         }
+    }
+    # Rerouting can also take a long net past the slew limit (8 data pins of the output FIFO at 325.8 ps
+    # against 320 ps in clean_r6's first round), which the second round's repair_design mends.
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    if {$slews > 0} {
+        lappend misses "$slews pins over their slew limit"
+    }
+    if {$loads > 0} {
+        lappend misses "$loads pins over their capacitance limit"
     }
     if {[llength $misses]} {
         ewu::say "eco: [join $misses {, }] left, so a second round starts from this layout"
