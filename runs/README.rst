@@ -201,6 +201,24 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers
      - 91,672.8 with the tiles
+   * - `clean_r6 <clean_r6.rst>`_
+     - ewu_top
+     - route, extracted (H-tree rule at default width on M4 and M6)
+     - +2.2
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers
+     - 91,672.8 with the tiles
+   * - `clean_r6 <clean_r6.rst>`_
+     - ewu_top
+     - ECO, first round
+     - +6.9
+     - 0
+     - +9.4
+     - 0
+     - 0 router markers
+     - 91,690.3 with the tiles
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst

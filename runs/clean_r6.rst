@@ -1,0 +1,61 @@
+=====================================================
+clean_r6: the H-tree rule at default width on M4 and M6
+=====================================================
+
+clean_r6 rebuilt the top from its tree stage in a copy of clean_r5's build
+folder, from a clone at commit c432fdd (the tree stage) brought to 08969e3
+before its ECO stage began, with ``make ewu_top-route`` and ``make
+ewu_top-eco``. The tile was clean_r1's, which clean_r5 had signed off again.
+
+Tree and route
+==============
+
+The trunk and the H-tree's nets in the column channel were routed at double
+spacing, and at double width on M5 and M7 only; the nets out to the tiles'
+leaves, and the leaves' own nets, at the default rule. The route ended with 0
+markers, setup at SS +2.2 ps and hold at FF +10.0 ps with the route's
+extraction. The tiles' clock pins were reached at 259.1 to 268.2 ps at SS,
+within 9.1 ps of each other, with 15.9 to 17.4 ps of slew.
+
+ECO, first round
+================
+
+The flat offset of the strip from row 0 was -9.0 ps at SS and +5.9 ps at FF,
+so the ECO added no delay buffer to the strip's tap. The repairs changed 224
+cells, and with the signal wires of the 5,842 cells beside them dropped
+(6,829 nets), the router ran through without DRT-1231 and ended with 0
+markers:
+
+.. code-block:: text
+
+    ewu: router violations: 0
+    ewu: eco ss setup_wns 6.9 setup_tns 0.0 hold_wns 27.0 hold_tns 0.0
+    ewu: eco ff setup_wns 121.5 setup_tns 0.0 hold_wns 9.4 hold_tns 0.0
+
+The own clock check on this layout passed at both corners, the skew among
+them, for the first time:
+
+.. code-block:: text
+
+    check-clock ss: core_clk: 46475 registers, insertion 419.3 to 511.9 ps, skew 92.6 ps
+                    strip to row 0: strip mean 463.7 ps, row 0 mean 472.4 ps, difference -8.7 ps
+    check-clock ff: core_clk: 46475 registers, insertion 297.3 to 354.8 ps, skew 57.5 ps
+
+Every register's arrival came down by about 55 ps at SS against clean_r4
+(the strip's tap carries no delay buffer, and the tiles' pins are reached
+15 to 40 ps sooner), and the tiles' earliest registers now lie within the
+strip's spread.
+
+The sign-off on this layout (``signoff run signoff/ewu_top.toml --record``)
+found setup, hold, clock slew, routing and IR within their limits; its slack
+and routing checks failed only on the pending rows that still listed
+clean_r4's misses. One new miss showed, in ``electrical``:
+
+.. code-block:: text
+
+    fail slew/func/SS: 8 pins over; worst u_out_fifo.g_entry[0].beat_q[52]$_DFF_P_/D 0.3258 ns (at most 0.32)
+
+The flow's own report after extraction showed the same 8 pins, but the
+second ECO round started only on a setup or hold miss. It now starts on a pin
+over its slew or capacitance limit too, and repairs slew there with a 10%
+margin (commit 2131cfa).

@@ -14,18 +14,15 @@ own 500 MHz clock, and the stream ports.
 The tile is **signed off and released**: from an empty build, `signoff run
 signoff/ewu_tile.toml` ends in SIGNOFF PASS on its ECO layout, and `signoff
 run --release` on the same layout in SIGNOFF PASS, with the tile's own
-testbench as its sign-off bench. The top is routed, streamed to GDS and its
-release layout (run clean_r1) passes 28 of its 29 sign-off checks, but it is
-**not signed off**. Since clean_r1 the top's clock tree has been rebuilt
-(runs clean_r3 to clean_r5): the flat insertion delay now meets its limit and
-no clock pin is over the sign-off's slew limit, but the flat skew still
-misses (126.0 ps at SS against 100 ps, from the strip's own tree), and the
-last top layout that went through sign-off (clean_r4) missed setup at SS by
-21.1 ps on `m_axis_tready` and failed DRC and routing on the H-tree's
-double-width wires. The flow has been changed for each of those three
-sign-off misses, but no run has yet taken the changed flow through sign-off.
-Each miss is listed in `signoff/pending` with its figure. RTL is frozen (see
-the specification, section Floorplan).
+testbench as its sign-off bench. The top is routed and streamed to GDS but
+**not signed off**. Its latest layout (run clean_r6, with the rebuilt clock
+tree) passes every sign-off check of the design (setup +13.6 ps at SS, hold
++9.4 ps at FF, clocks, routing, DRC, LVS, IR) but one: 8 data pins of the
+output FIFO at 325.8 ps of slew at SS against 320 ps. The own clock check now
+passes at both corners (insertion 419.3 to 511.9 ps and skew 92.6 ps at SS).
+The release's signed-off figures for the top remain those of clean_r1 (28 of
+29 checks). Each miss is listed in `signoff/pending` with its figure. RTL is
+frozen (see the specification, section Floorplan).
 
 ## Targets and results
 
@@ -33,26 +30,27 @@ Figures marked *signoff* come from `signoff run` on the level named, and the
 others from the project's own checks (`make check-all`), in run clean_r1
 (`make signoff SIGNOFF_RECORD=--record` from an empty build, last at commit
 b1dd558, see runs/clean_r1.rst and the section Release 1.0) unless a row names
-clean_r4. Run clean_r4 rebuilt the top from its tree stage at commit 99b0062,
-with its ECO stage at c28b435 (runs/clean_r4.rst); its tile was clean_r1's,
-signed off again with the same figures. Setup is at SS (0.63 V, 100 C) and hold at
-FF, with 5% OCV and the specification's uncertainty.
+clean_r6. Run clean_r6 rebuilt the top from its tree stage at commit c432fdd,
+with its ECO stage at 08969e3 (runs/clean_r6.rst); its tile was clean_r1's,
+signed off again in clean_r5 with the same figures. Setup is at SS (0.63 V,
+100 C) and hold at FF, with 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, tile | 1.0 GHz | setup +0.93 ps, hold +11.3 ps, both modes and every corner (*signoff*) | runs/clean_r1.rst |
-| clock, top | 1.0 GHz | setup +10.5 ps, hold +4.6 ps, both modes and every corner (*signoff*); clean_r4: **setup -21.1 ps at SS** on `m_axis_tready` (open), hold +9.1 ps | runs/clean_r1.rst, runs/clean_r4.rst |
+| clock, top | 1.0 GHz | clean_r6: setup +13.6 ps, hold +9.4 ps, both modes and every corner (*signoff*); clean_r1: +10.5 ps, +4.6 ps | runs/clean_r6.rst, runs/clean_r1.rst |
 | throughput | 32 elements/ns | 32 (`bench_elements_per_ns`) | top-level testbench, workload run |
 | latency | ≤ 45 cycles | 22 (`bench_latency_cycles`) | top-level testbench, workload run |
 | engine size | about 396,000 cells | 396,648 placed (16 × 23,443 + 21,560), 323,002 logic cells (*signoff*, `all_levels_cells`) | specification, section Size |
 | tile outline | about 3:2 at 52% | 90.288 × 61.020 um, 52.0% | `make check-utilization` |
-| clock insertion | ≤ 595 ps | 448.9 to 574.9 ps at SS and 312.4 to 399.4 ps at FF in clean_r4 (meets); 501.8 to 619.6 ps at SS in clean_r1, flat over every register | `make check-clock` |
-| clock skew | ≤ 100 ps over tiles and top | **126.0 ps at SS** (open) and 87.0 ps at FF in clean_r4; 117.8 ps and 88.1 ps in clean_r1 | `make check-clock` |
-| strip to row 0 | ≤ 40 ps | +5.9 ps at SS in clean_r4, +3.6 ps in clean_r1 | `make check-clock` |
-| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 21.3 ps; top: every pin within 60 ps in clean_r4; 97.1 ps on chain 9's lockup latch in clean_r1 | *signoff* |
+| clock insertion | ≤ 595 ps | clean_r6: 419.3 to 511.9 ps at SS, 297.3 to 354.8 ps at FF; clean_r1: **619.6 ps at SS**; flat over every register | `make check-clock` |
+| clock skew | ≤ 100 ps over tiles and top | clean_r6: 92.6 ps at SS, 57.5 ps at FF; clean_r1: **117.8 ps at SS** | `make check-clock` |
+| strip to row 0 | ≤ 40 ps | clean_r6: -8.7 ps at SS, +6.2 ps at FF; clean_r1: +3.6 ps at SS | `make check-clock` |
+| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 21.3 ps; top: every pin within 60 ps in clean_r4 and clean_r6; 97.1 ps on chain 9's lockup latch in clean_r1 | *signoff* |
 | SLVT share | ≤ 28% | tile 3.5%, top 3.7% | `make check-slvt` |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.22%, top 1.33% (9.3 mV on VSS) (*signoff*) | runs/top_r5.rst |
-| DRC, LVS | no error beyond a stock block's | both levels pass (*signoff*) | |
+| DRC, LVS | no error beyond a stock block's | both levels pass in clean_r1, and the top in clean_r6 (*signoff*) | |
+| slew | ≤ 320 ps on every pin (sign-off) | tile passes; top: **325.8 ps at SS on 8 output FIFO data pins** in clean_r6 (open), passes in clean_r1 | *signoff* |
 | flat timing | every path of every group at SS and FF, both modes | all pass: worst boundary setup +21.9 ps at SS (chain hop), worst hold inside a tile +10.9 ps and inside the top +8.9 ps at FF | `make check-flat-timing` |
 | scan | 11 chains, every flop but the synchronizer stages that the specification exempts | all 11 chains shift in simulation | `make check-scan-shift`, `make check-floorplan` |
 | reset | no control output unknown after reset | none unknown (Icarus, four-state) | `make check-reset-x` |
@@ -78,16 +76,18 @@ and the top's flow did not change between dcf508a and b1dd558
 
 `signoff run signoff/ewu_tile.toml --release` ended in SIGNOFF PASS on the
 tile of clean_r1. The top is not signed off, so it was not given a release
-run. Its best signed-off figures are those of clean_r1's ECO layout (28 of 29
-checks; open there: clock slew at TT on one lockup latch, insertion and skew at
-SS). The top's flow has changed since clean_r1 in its tree and ECO stages (the
-H-tree, a leaf for each tile, the ECO's rounds and router retries), so `make
-signoff` at this commit rebuilds the top with that flow, which no run has yet
-taken through sign-off (runs clean_r4 and clean_r5). `make handoff` writes the
-hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists
-with and without supplies, SPEF and the SDC of each mode) into
-`build/handoff`, and `make check-views` compares the top's Liberty with the
-routed layout; the views checked so far are those of clean_r1's layout.
+run. Its signed-off figures in this release are those of clean_r1's ECO layout
+(28 of 29 checks; open there: clock slew at TT on one lockup latch, insertion
+and skew at SS). The top's flow has changed since clean_r1 in its tree and ECO
+stages, and its latest layout, clean_r6's, passes every sign-off check of the
+design but the slew of 8 pins (runs/clean_r6.rst). `make signoff` at this
+commit rebuilds the top with that flow, whose ECO now adds a second round for
+those pins; that round, run on a copy of clean_r6's layout, mended them and
+left one other pin at 324.1 ps, and was not taken through sign-off. `make
+handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
+and FF, netlists with and without supplies, SPEF and the SDC of each mode)
+into `build/handoff`, and `make check-views` compares the top's Liberty with
+the routed layout; the views checked so far are those of clean_r1's layout.
 Nothing built is committed.
 
 ## What is closed and what is open
@@ -98,43 +98,39 @@ every rail by query, runs/top_r5.rst); clock slew at TT on the north skids
 (clusters of 10 sinks within 15 um), on chain 9's lockup latch (far clock pins
 found before any leaf is added) and on the tiles' clock pins (a leaf for each
 tile over its pin): the sign-off's clock check found no pin over 60 ps in
-clean_r4; the flat insertion delay (448.9 to 574.9 ps at SS in clean_r4,
-against 595 ps: the trunk now runs beside the H-tree instead of on the tracks
-next to the wires that feed rows 0 to 3, and the H-tree's rule, malformed in
-clean_r2, now applies; runs/clean_r3.rst); the strip's offset from row 0
-(set in the ECO stage from flat timing at SS and FF, +5.9 ps in clean_r4);
-one ECO stage at the top, since the flow constraints time the scan inputs at
-the shift rate; flat timing of every path group in both modes, with the
-tile's hold margin raised so that no tile path is below +10.9 ps flat; the
-repeated route, views and ECO steps as procedures of the flow library (the
-tile rebuilt byte-identical up to its ECO); the tile's own testbench as its
-sign-off bench, so that the release bars of both levels are met by each
-level's own bench; the reset synchronizers' second flops stated as a scan
-exception; the FMA's anticipator bound proved on the full 79-bit sum (`make
-prove`, runs/prove_lza.rst); and the hand-off views with their check.
+clean_r4 and clean_r6; the flat clock insertion and skew (419.3 to 511.9 ps
+and 92.6 ps at SS in clean_r6, against 595 ps and 100 ps: the trunk runs
+beside the H-tree instead of on the tracks next to the wires that feed rows 0
+to 3, the H-tree's nets in the column channel run at double spacing and, on M5
+and M7, double width, and each tile has its own leaf, so that the tiles' pins
+are reached within 9 ps of each other; runs/clean_r3.rst to clean_r6.rst);
+the strip's offset from row 0 (set in the ECO stage from flat timing at SS and
+FF, -8.7 ps at SS in clean_r6); setup on `m_axis_tready` (-21.1 ps in clean_r4,
++13.6 ps in clean_r6's sign-off); one ECO stage at the top, since the flow
+constraints time the scan inputs at the shift rate; flat timing of every path
+group in both modes, with the tile's hold margin raised so that no tile path
+is below +10.9 ps flat; the repeated route, views and ECO steps as procedures
+of the flow library (the tile rebuilt byte-identical up to its ECO); the
+tile's own testbench as its sign-off bench, so that the release bars of both
+levels are met by each level's own bench; the reset synchronizers' second
+flops stated as a scan exception; the FMA's anticipator bound proved on the
+full 79-bit sum (`make prove`, runs/prove_lza.rst); and the hand-off views
+with their check.
 
 Open, each in `signoff/pending` with its figure:
 
-- Flat clock skew at SS: 126.0 ps against 100 ps in clean_r4. The tiles'
-  clock pins are now reached within 10 ps of each other (clean_r5's route),
-  but the strip's own tree spreads its registers from about 480 ps to 575 ps:
-  the output FIFO's clock-gated head slices come about 80 ps after its
-  ungated registers. The ECO sets the strip's tap for the strip's mean
-  against row 0's, not for the skew, and a spread of about 95 ps inside the
-  strip leaves little room either way: the strip's tree has to be balanced. Three attempts on the skew have been run (the H-tree's rule
-  and trunk, clean_r3; a leaf for each tile, clean_r4; the leaves' feeds at
-  the default rule, clean_r5), and each removed a cause in the H-tree.
-- Setup at SS on `m_axis_tready` into the output FIFO's stored registers:
-  -21.1 ps in clean_r4's sign-off (10 endpoints). The ECO's repairs judge a
-  rerouted net by estimate, and the net from the port buffer at the east edge
-  read about 27 ps slower once routed. The ECO stage now runs a second round
-  from its own extracted layout where the first leaves a miss; tried on a
-  copy of clean_r4's layout, that round took the flow's setup from -25.0 ps
-  to -14.0 ps, so it does not close the miss alone.
-- DRC and routing markers on the H-tree's double-width wires in clean_r4 (12
-  of M4.W.3, 2 of M5.AUX.3, 6 rect-only on M5). The rule now keeps M4 and M6
-  at the default width and the leaves' feeds at the default rule (0 router
-  markers in clean_r5's route); no sign-off has yet run on that layout.
+- Slew at SS on 8 data pins of the output FIFO (`g_entry[*].beat_q[52]`):
+  325.8 ps against 320 ps in clean_r6's sign-off, on a net that the ECO's
+  reroute lengthened. The ECO's second round now starts on such a pin; run on
+  a copy of clean_r6's layout it mended them but left a scan enable pin
+  (`b_data[240]/SE`) at 324.1 ps, since it reroutes the nets around its own
+  changes too.
+
+The sign-off of clean_r6 also failed its ``levels`` check, because the top was
+judged in a build folder where the tile's own sign-off had not run (the run
+was split by level); a whole `make signoff` runs both. The own checks other
+than the clock check were not run on clean_r6's layout within this session;
+the last full set passed on clean_r4's layout, but the clock check.
 
 Weaknesses found by reasoning or by a probe, each still open: the anticipator
 proof leaves out a zero sum with the +1 of a subtraction, argued by hand, and
