@@ -703,12 +703,12 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - figure, at SS
      - budget
      - measured (clean_r1)
-     - measured (clean_r4, clean_r5)
+     - measured (clean_r6)
      - specification's limit
    * - H-tree, clock pin to tile clock pin
      - 340 ps
      - 322 to 327 ps in rows 4 to 7, 362 to 366 ps in rows 0 to 3
-     - 261 to 306 ps (clean_r4), 274 to 284 ps (clean_r5's route)
+     - 259 to 268 ps (route)
      - none
    * - tile's own tree, clock pin to latest register
      - 255 ps
@@ -718,7 +718,7 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - insertion delay, total
      - 595 ps
      - 501.8 to 619.6 ps
-     - 448.9 to 574.9 ps (clean_r4)
+     - 419.3 to 511.9 ps
      - 595 ps
    * - skew inside a tile
      - 80 ps
@@ -728,17 +728,17 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - spread of the H-tree over the rows
      - 20 ps
      - 44 ps
-     - 45 ps (clean_r4), 10 ps (clean_r5's route)
+     - 9 ps (route)
      - none
    * - strip to row 0, mean arrivals
      - 40 ps
      - 3.6 ps
-     - 5.9 ps (clean_r4)
+     - -8.7 ps
      - none
    * - skew across all tiles and the top
      - 100 ps
      - 117.8 ps
-     - 126.0 ps (clean_r4)
+     - 92.6 ps
      - 100 ps
 
 The plan's budgets (300 ps for the top, 150 ps for the tile and 40 ps of skew)
@@ -747,14 +747,14 @@ and 79 ps of skew in the tile's own sign-off, and reaches its latest register
 254 ps after its clock pin in flat timing, so the budgets above give the tile 255 ps and 80 ps and
 leave the H-tree 340 ps and 20 ps. In clean_r1 the H-tree ran 26 ps over its
 budget in rows 0 to 3, where its trunk shared the tracks of the wires that feed
-them; with the trunk beside the tree and the column channel's H-tree nets at
-double width and spacing it meets its budget, and with a leaf for each tile
-its spread is 10 ps (clean_r5's route). The total skew still misses in
-clean_r4, because the strip's own tree spreads its registers over about 95 ps
-(the output FIFO's clock-gated head slices about 80 ps after its ungated
-registers), which the budgets above do not yet carry: the strip needs a
-budget of its own, about 20 ps, and a tree balanced to it. At FF every figure
-is within its limit (clean_r4: insertion 312.4 to 399.4 ps, skew 87.0 ps).
+them. With the trunk beside the tree, the column channel's H-tree nets at
+double spacing (and double width on M5 and M7), and a leaf for each tile, the
+H-tree reaches every tile's pin within 9 ps (clean_r6). The strip's own tree
+still spreads its registers over about 100 ps (410 to 519 ps at SS in
+clean_r6; in clean_r4 the output FIFO's clock-gated head slices came about
+80 ps after its ungated registers), which these budgets do not carry; in clean_r6 the strip's spread lies around the tiles' and the total
+skew meets its limit with 7.4 ps to spare. At FF every figure is within its
+limit (clean_r6: insertion 297.3 to 354.8 ps, skew 57.5 ps).
 
 ``fabric_clk`` has a small tree of its own in the west end of the strip. In
 scan shift every clock runs at 100 MHz.
