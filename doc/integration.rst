@@ -252,7 +252,7 @@ Open items
 
 The engine is not signed off. The items below stand among the sign-off's
 pending items or the own checks' misses, each with its figure. The views of
-this guide are those of clean_r1's layout; runs clean_r4 and clean_r5 rebuilt
+this guide are those of clean_r1's layout; runs clean_r4 to clean_r6 rebuilt
 the top's clock tree, and their figures are given where they differ.
 
 .. list-table::
@@ -263,31 +263,25 @@ the top's clock tree, and their figures are given where they differ.
      - limit
      - source
    * - clock slew at TT
-     - 97.1 ps on 2 of 4,667 clock pins (chain 9's lockup latch) in clean_r1; every pin within 60 ps in clean_r4
+     - 97.1 ps on 2 of 4,667 clock pins (chain 9's lockup latch) in clean_r1; every pin within 60 ps in clean_r4 and clean_r6
      - 60 ps
      - sign-off
    * - clock insertion
-     - 619.6 ps at SS (clean_r1); 574.9 ps (clean_r4)
+     - 619.6 ps at SS (clean_r1); 511.9 ps (clean_r6)
      - 595 ps
      - ``make check-clock``
    * - clock skew
-     - 117.8 ps at SS (clean_r1); 126.0 ps (clean_r4)
+     - 117.8 ps at SS (clean_r1); 92.6 ps (clean_r6)
      - 100 ps
      - ``make check-clock``
-   * - setup at SS
-     - -21.1 ps on ``m_axis_tready`` (clean_r4); +10.5 ps in clean_r1
-     - 0
-     - sign-off
-   * - DRC and routing
-     - 14 DRC and 6 routing markers on the H-tree's wide wires (clean_r4); none in clean_r1
-     - none
+   * - slew
+     - 325.8 ps at SS on 8 output FIFO data pins (clean_r6); none over in clean_r1
+     - 320 ps
      - sign-off
 
 In clean_r1 the insertion and skew missed because the H-tree reached rows 0
 to 3 about 30 ps after rows 4 to 7, and the latch's slew because the tree
-stage missed one far clock pin; both are fixed in the flow. In clean_r4 the
-skew misses because the strip's own tree spreads its registers over about
-95 ps, and ``m_axis_tready``'s budget of 650 ps after the clock leaves the
-path to the output FIFO's head 21 ps short at SS. The flow's changes for the
-setup, DRC and routing misses have not yet been through sign-off. Take the
-figures again from the next sign-off run before you close the chip.
+stage missed one far clock pin; clean_r6's layout meets all three. Its one
+sign-off miss is the slew of 8 data pins on a net that the ECO's reroute
+lengthened, for which the ECO now runs a second round. Take the figures again
+from the next sign-off run before you close the chip.
