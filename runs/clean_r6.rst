@@ -46,16 +46,35 @@ Every register's arrival came down by about 55 ps at SS against clean_r4
 15 to 40 ps sooner), and the tiles' earliest registers now lie within the
 strip's spread.
 
-The sign-off on this layout (``signoff run signoff/ewu_top.toml --record``)
-found setup, hold, clock slew, routing and IR within their limits; its slack
-and routing checks failed only on the pending rows that still listed
-clean_r4's misses. One new miss showed, in ``electrical``:
+The sign-off on this layout (``make signoff-ewu_top SIGNOFF_RECORD=--record``
+in the same folder) passed 24 checks, setup at +13.6 ps (SS) and hold at
++9.4 ps (FF) among them, with clocks, routing, DRC, LVS and IR. Its slack,
+routing and DRC checks failed only on the pending rows that still listed
+clean_r4's misses, and its ``levels`` check because the tile's own sign-off
+had run in clean_r5's folder, not in this one. One new miss showed, in
+``electrical``:
 
 .. code-block:: text
 
     fail slew/func/SS: 8 pins over; worst u_out_fifo.g_entry[0].beat_q[52]$_DFF_P_/D 0.3258 ns (at most 0.32)
+    SIGNOFF FAIL ewu_top (not signed off): 24 passed; failed: routing, drc, slack, electrical, levels
 
 The flow's own report after extraction showed the same 8 pins, but the
 second ECO round started only on a setup or hold miss. It now starts on a pin
 over its slew or capacitance limit too, and repairs slew there with a 10%
 margin (commit 2131cfa).
+
+ECO, second round
+=================
+
+The second round ran by hand (``EWU_ECO_ROUND=2``, the same stage script at
+commit 2131cfa, its output appended to the stage's log) on a copy of the
+first round's layout, as the stage now does by itself after such a first
+round. It changed 35 cells, dropped the signal wires of the 1,575 cells
+beside them, and routed to 0 markers, with setup +7.9 ps at SS and hold
++9.6 ps at FF by the flow's own report. It mended the 8 pins, but the reroute
+lengthened another net, and one scan enable pin read 324.1 ps against 320 ps:
+
+.. code-block:: text
+
+    b_data[240]$_DFF_P_/SE                320.00  324.08   -4.08 (VIOLATED)
