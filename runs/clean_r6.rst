@@ -78,3 +78,5 @@ lengthened another net, and one scan enable pin read 324.1 ps against 320 ps:
 .. code-block:: text
 
     b_data[240]$_DFF_P_/SE                320.00  324.08   -4.08 (VIOLATED)
+
+The picture runs/ewu_top_eco.png is this run's first-round ECO layout, drawn by flow/picture.tcl.

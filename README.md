@@ -20,8 +20,8 @@ tree) passes every sign-off check of the design (setup +13.6 ps at SS, hold
 +9.4 ps at FF, clocks, routing, DRC, LVS, IR) but one: 8 data pins of the
 output FIFO at 325.8 ps of slew at SS against 320 ps. The own clock check now
 passes at both corners (insertion 419.3 to 511.9 ps and skew 92.6 ps at SS).
-The release's signed-off figures for the top remain those of clean_r1 (28 of
-29 checks). Each miss is listed in `signoff/pending` with its figure. RTL is
+The release's sign-off figures for the top are still those of clean_r1 (28 of
+29 checks passed). The picture of the top is clean_r6's ECO layout. Each miss is listed in `signoff/pending` with its figure. RTL is
 frozen (see the specification, section Floorplan).
 
 ## Targets and results
