@@ -15,13 +15,15 @@ The tile is **signed off and released**: from an empty build, `signoff run
 signoff/ewu_tile.toml` ends in SIGNOFF PASS on its ECO layout, and `signoff
 run --release` on the same layout in SIGNOFF PASS, with the tile's own
 testbench as its sign-off bench. The top is routed and streamed to GDS but
-**not signed off**. Its latest layout (run clean_r6, with the rebuilt clock
-tree) passes every sign-off check of the design (setup +13.6 ps at SS, hold
-+9.4 ps at FF, clocks, routing, DRC, LVS, IR) but one: 8 data pins of the
-output FIFO at 325.8 ps of slew at SS against 320 ps. The own clock check now
-passes at both corners (insertion 419.3 to 511.9 ps and skew 92.6 ps at SS).
-The release's sign-off figures for the top are still those of clean_r1 (28 of
-29 checks passed). The picture of the top is clean_r6's ECO layout. Each miss is listed in `signoff/pending` with its figure. RTL is
+**not signed off**. Its latest layout (run clean_r6, built by the flow at
+this commit, with the rebuilt clock tree and the ECO's two rounds) ends in
+SIGNOFF OPEN: 28 checks pass (setup +16.0 ps at SS, hold +9.6 ps at FF,
+clocks, routing, DRC, LVS, IR, power 188.3 mW), and the one open item is the
+slew of one scan enable pin, 324.1 ps against 320 ps at SS. The own checks on
+that run's first-round layout pass (clock insertion 419.3 to 511.9 ps and skew
+92.6 ps at SS, flat timing in both modes at SS and FF). The release's
+hand-off views are still those of clean_r1's layout (28 of 29 checks passed).
+The picture of the top is clean_r6's first-round ECO layout. Each miss is listed in `signoff/pending` with its figure. RTL is
 frozen (see the specification, section Floorplan).
 
 ## Targets and results
@@ -38,7 +40,7 @@ signed off again in clean_r5 with the same figures. Setup is at SS (0.63 V,
 | target | specification | measured | source |
 |---|---|---|---|
 | clock, tile | 1.0 GHz | setup +0.93 ps, hold +11.3 ps, both modes and every corner (*signoff*) | runs/clean_r1.rst |
-| clock, top | 1.0 GHz | clean_r6: setup +13.6 ps, hold +9.4 ps, both modes and every corner (*signoff*); clean_r1: +10.5 ps, +4.6 ps | runs/clean_r6.rst, runs/clean_r1.rst |
+| clock, top | 1.0 GHz | clean_r6: setup +16.0 ps, hold +9.6 ps, both modes and every corner (*signoff*); clean_r1: +10.5 ps, +4.6 ps | runs/clean_r6.rst, runs/clean_r1.rst |
 | throughput | 32 elements/ns | 32 (`bench_elements_per_ns`) | top-level testbench, workload run |
 | latency | ≤ 45 cycles | 22 (`bench_latency_cycles`) | top-level testbench, workload run |
 | engine size | about 396,000 cells | 396,648 placed (16 × 23,443 + 21,560), 323,002 logic cells (*signoff*, `all_levels_cells`) | specification, section Size |
@@ -50,13 +52,13 @@ signed off again in clean_r5 with the same figures. Setup is at SS (0.63 V,
 | SLVT share | ≤ 28% | tile 3.5%, top 3.7% | `make check-slvt` |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.22%, top 1.33% (9.3 mV on VSS) (*signoff*) | runs/top_r5.rst |
 | DRC, LVS | no error beyond a stock block's | both levels pass in clean_r1, and the top in clean_r6 (*signoff*) | |
-| slew | ≤ 320 ps on every pin (sign-off) | tile passes; top: **325.8 ps at SS on 8 output FIFO data pins** in clean_r6 (open), passes in clean_r1 | *signoff* |
+| slew | ≤ 320 ps on every pin (sign-off) | tile passes; top: **324.1 ps at SS on one scan enable pin** in clean_r6 (open), passes in clean_r1 | *signoff* |
 | flat timing | every path of every group at SS and FF, both modes | all pass: worst boundary setup +21.9 ps at SS (chain hop), worst hold inside a tile +10.9 ps and inside the top +8.9 ps at FF | `make check-flat-timing` |
 | scan | 11 chains, every flop but the synchronizer stages that the specification exempts | all 11 chains shift in simulation | `make check-scan-shift`, `make check-floorplan` |
 | reset | no control output unknown after reset | none unknown (Icarus, four-state) | `make check-reset-x` |
 | mutants | 85% of 30, 70% of 20 in control, counted at release by each level's own bench | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (*signoff*) | runs/bench_r4.rst |
 | coverage | 90% lines and branches | tile 100% and 100%, top 99.6% and 99.3% (*signoff*) | |
-| power | | 188.2 mW for the engine at TT, 10.93 mW a tile (*signoff*) | |
+| power | | 188.3 mW for the engine at TT in clean_r6 (188.2 mW in clean_r1), 10.93 mW a tile (*signoff*) | |
 | hand-off views | Liberty at each corner against the layout | within 0.02 ps at SS, TT and FF in both modes | `make check-views` |
 
 ## Release 1.0
@@ -76,19 +78,16 @@ and the top's flow did not change between dcf508a and b1dd558
 
 `signoff run signoff/ewu_tile.toml --release` ended in SIGNOFF PASS on the
 tile of clean_r1. The top is not signed off, so it was not given a release
-run. Its signed-off figures in this release are those of clean_r1's ECO layout
-(28 of 29 checks; open there: clock slew at TT on one lockup latch, insertion
-and skew at SS). The top's flow has changed since clean_r1 in its tree and ECO
-stages, and its latest layout, clean_r6's, passes every sign-off check of the
-design but the slew of 8 pins (runs/clean_r6.rst). `make signoff` at this
-commit rebuilds the top with that flow, whose ECO now adds a second round for
-those pins; that round, run on a copy of clean_r6's layout, mended them and
-left one other pin at 324.1 ps, and was not taken through sign-off. `make
-handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT
-and FF, netlists with and without supplies, SPEF and the SDC of each mode)
-into `build/handoff`, and `make check-views` compares the top's Liberty with
-the routed layout; the views checked so far are those of clean_r1's layout.
-Nothing built is committed.
+run. Its latest layout, clean_r6's, ends in SIGNOFF OPEN with one open item
+(runs/clean_r6.rst). That run was split by level and stage: the tile was
+clean_r1's, signed off again in clean_r5; the top's tree and route ran at
+commit c432fdd, the ECO's first round at 08969e3 and its second round at
+2131cfa, which changed only the condition that starts the second round and
+that round's slew margin. `make handoff` writes the hand-off views of both
+levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without
+supplies, SPEF and the SDC of each mode) into `build/handoff`, and `make
+check-views` compares the top's Liberty with the routed layout; the views
+checked so far are those of clean_r1's layout. Nothing built is committed.
 
 ## What is closed and what is open
 
@@ -119,18 +118,19 @@ with their check.
 
 Open, each in `signoff/pending` with its figure:
 
-- Slew at SS on 8 data pins of the output FIFO (`g_entry[*].beat_q[52]`):
-  325.8 ps against 320 ps in clean_r6's sign-off, on a net that the ECO's
-  reroute lengthened. The ECO's second round now starts on such a pin; run on
-  a copy of clean_r6's layout it mended them but left a scan enable pin
-  (`b_data[240]/SE`) at 324.1 ps, since it reroutes the nets around its own
-  changes too.
+- Slew at SS on one scan enable pin (`b_data[240]/SE`): 324.1 ps against
+  320 ps in clean_r6's sign-off. The ECO's first round left 8 output FIFO
+  data pins at 325.8 ps on a net that its reroute lengthened; the second
+  round mended them and lengthened another net in its own reroute, since it
+  drops the signal wires of every cell beside its changes. One attempt so
+  far.
 
-The sign-off of clean_r6 also failed its ``levels`` check, because the top was
-judged in a build folder where the tile's own sign-off had not run (the run
-was split by level); a whole `make signoff` runs both. The own checks other
-than the clock check were not run on clean_r6's layout within this session;
-the last full set passed on clean_r4's layout, but the clock check.
+The own checks (`make check-all`) ran on clean_r6's first-round layout:
+floorplan and scan, SLVT share, the clock check at SS and FF and flat timing
+in both modes at SS and FF (worst boundary setup +25.4 ps at SS on a chain
+hop, worst hold inside a tile +12.5 ps and inside the top +9.4 ps at FF) all
+passed; the scan shift and reset checks of that run had not finished when
+these figures were written. They have not run on the second-round layout.
 
 Weaknesses found by reasoning or by a probe, each still open: the anticipator
 proof leaves out a zero sum with the +1 of a subtraction, argued by hand, and
