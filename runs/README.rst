@@ -219,6 +219,15 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers
      - 91,690.3 with the tiles
+   * - `clean_r6 <clean_r6.rst>`_
+     - ewu_top
+     - ECO, second round (sign-off: OPEN, one slew pin)
+     - +16.0
+     - 0
+     - +9.6
+     - 0
+     - 0 router markers, DRC pass
+     - 3,157.8 own
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 clean_r6: the H-tree rule at default width on M4 and M6
-=====================================================
+=======================================================
 
 clean_r6 rebuilt the top from its tree stage in a copy of clean_r5's build
 folder, from a clone at commit c432fdd (the tree stage) brought to 08969e3
@@ -80,3 +80,28 @@ lengthened another net, and one scan enable pin read 324.1 ps against 320 ps:
     b_data[240]$_DFF_P_/SE                320.00  324.08   -4.08 (VIOLATED)
 
 The picture runs/ewu_top_eco.png is this run's first-round ECO layout, drawn by flow/picture.tcl.
+
+The sign-off on the second round's layout (``signoff run -j 8 --record
+signoff/ewu_top.toml``, run directly in the copy so that make would not
+rebuild the ECO stage from its first round; the tile's own sign-off of
+clean_r5 copied beside it for the ``levels`` check) passed 28 checks and left
+one open, on the pending list:
+
+.. code-block:: text
+
+    OPEN  electrical   fail slew/func/SS: 1 pins over; worst b_data[240]$_DFF_P_/SE 0.3241 ns (at most 0.32)
+    PASS  slack, clocks, routing, drc, lvs, ir, power, levels, ...
+    SIGNOFF OPEN ewu_top (not signed off): 28 passed; open: electrical
+    figures: setup_slack_ns=0.01597 hold_slack_ns=0.009577 power_mw=188.33 cell_area_um2=3157.8
+
+Own checks
+==========
+
+``make check-all`` on the first round's layout: floorplan and scan of both
+levels, SLVT share, the clock check at SS and FF (above) and flat timing in
+both modes at SS and FF passed (worst boundary setup +25.4 ps at SS on the
+chain hop from row 4 to row 3 of column 0, worst hold inside a tile +12.5 ps
+and inside the top +9.4 ps at FF, 6.9 ps from the ports). The scan shift of
+the tile passed; the top's scan shift, the reset check and the tile's
+utilization had not finished when this record was written. The own checks
+did not run on the second round's layout.
