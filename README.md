@@ -142,8 +142,11 @@ mode moves the scan enable's case analysis from the port to the scan flops,
 because OpenSTA passes no clock through a clock gate whose test enable is held
 at 1; and the top's ECO router stops on a pin without an access point
 (DRT-1231) in most runs, even with the signal wires of every cell beside a
-changed one dropped first (clean_r5); the ECO stage retries, and each retry
-reroutes all of the ECO's nets again, about 20 minutes a pass at the top.
+changed one dropped first (clean_r5; clean_r6's two rounds routed without
+it); the ECO stage retries, and each retry reroutes all of the ECO's nets
+again, about 20 minutes a pass at the top. Dropping the neighbours' wires
+also lets the router lengthen nets that the ECO did not change, which is how
+clean_r6's slew misses arose.
 
 ## Using the repository
 
