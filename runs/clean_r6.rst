@@ -101,7 +101,7 @@ Own checks
 levels, SLVT share, the clock check at SS and FF (above) and flat timing in
 both modes at SS and FF passed (worst boundary setup +25.4 ps at SS on the
 chain hop from row 4 to row 3 of column 0, worst hold inside a tile +12.5 ps
-and inside the top +9.4 ps at FF, 6.9 ps from the ports). The scan shift of
-the tile passed; the top's scan shift, the reset check and the tile's
-utilization had not finished when this record was written. The own checks
-did not run on the second round's layout.
+and inside the top +9.4 ps at FF, 6.9 ps from the ports). Scan shift through
+all eleven chains, the four-state reset run and the tile's utilization passed
+too, and ``make check-all`` ended in PASS. The own checks did not run on the
+second round's layout.

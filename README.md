@@ -20,8 +20,8 @@ this commit, with the rebuilt clock tree and the ECO's two rounds) ends in
 SIGNOFF OPEN: 28 checks pass (setup +16.0 ps at SS, hold +9.6 ps at FF,
 clocks, routing, DRC, LVS, IR, power 188.3 mW), and the one open item is the
 slew of one scan enable pin, 324.1 ps against 320 ps at SS. The own checks on
-that run's first-round layout pass (clock insertion 419.3 to 511.9 ps and skew
-92.6 ps at SS, flat timing in both modes at SS and FF). The release's
+that run's first-round layout all pass (clock insertion 419.3 to 511.9 ps and
+skew 92.6 ps at SS, flat timing in both modes at SS and FF, scan shift, reset). The release's
 hand-off views are still those of clean_r1's layout (28 of 29 checks passed).
 The picture of the top is clean_r6's first-round ECO layout. Each miss is listed in `signoff/pending` with its figure. RTL is
 frozen (see the specification, section Floorplan).
@@ -128,9 +128,10 @@ Open, each in `signoff/pending` with its figure:
 The own checks (`make check-all`) ran on clean_r6's first-round layout:
 floorplan and scan, SLVT share, the clock check at SS and FF and flat timing
 in both modes at SS and FF (worst boundary setup +25.4 ps at SS on a chain
-hop, worst hold inside a tile +12.5 ps and inside the top +9.4 ps at FF) all
-passed; the scan shift and reset checks of that run had not finished when
-these figures were written. They have not run on the second-round layout.
+hop, worst hold inside a tile +12.5 ps and inside the top +9.4 ps at FF),
+scan shift through all eleven chains, the four-state reset run and the tile's
+utilization: `check-all: PASS`. They have not run on the second-round
+layout.
 
 Weaknesses found by reasoning or by a probe, each still open: the anticipator
 proof leaves out a zero sum with the +1 of a subtraction, argued by hand, and
