@@ -105,7 +105,7 @@ and M7, double width, and each tile has its own leaf, so that the tiles' pins
 are reached within 9 ps of each other; runs/clean_r3.rst to clean_r6.rst);
 the strip's offset from row 0 (set in the ECO stage from flat timing at SS and
 FF, -8.7 ps at SS in clean_r6); setup on `m_axis_tready` (-21.1 ps in clean_r4,
-+13.6 ps in clean_r6's sign-off); one ECO stage at the top, since the flow
++13.6 ps and +16.0 ps in clean_r6's two sign-offs); one ECO stage at the top, since the flow
 constraints time the scan inputs at the shift rate; flat timing of every path
 group in both modes, with the tile's hold margin raised so that no tile path
 is below +10.9 ps flat; the repeated route, views and ECO steps as procedures
