@@ -112,8 +112,8 @@ clock_pin_slew ${tag}_clock
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
 # where SLVT may serve. Setup is repaired to 5 ps, since the new cells' routes move setup by a few ps.
 set eco_setup_margin 5
-# The second round repairs slew with a 10% margin, since its own reroute moves slew again.
-repair_design -max_utilization $ewu::max_utilization -slew_margin [expr {$eco_round == 1 ? 0 : 10}]
+# Slew is repaired with a 10% margin, since the ECO's own reroute moves it again.
+repair_design -max_utilization $ewu::max_utilization -slew_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $ewu::max_utilization
 
 # Repair hold with LVT buffers, and keep them off the row-0 broadcast, whose hold the tile fixes.

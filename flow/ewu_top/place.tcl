@@ -42,7 +42,7 @@ ewu::save_stage place_global
 
 # buffer and size for slew, load and fanout
 estimate_parasitics -placement
-repair_design -max_utilization $ewu::max_utilization
+repair_design -max_utilization $ewu::max_utilization -slew_margin $ewu::slew_margin
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */[lindex $ewu::tie_low 0]/[lindex $ewu::tie_low 1]] 0]
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */[lindex $ewu::tie_high 0]/[lindex $ewu::tie_high 1]] 0]
 detailed_placement

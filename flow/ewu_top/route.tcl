@@ -17,7 +17,7 @@ ewu::route_global
 
 # repair on the routed estimate
 global_route -start_incremental
-repair_design -max_utilization $ewu::max_utilization
+repair_design -max_utilization $ewu::max_utilization -slew_margin $ewu::slew_margin
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $ewu::setup_margin -max_utilization $ewu::max_utilization -repair_tns 100
 set_dont_use $slvt_cells

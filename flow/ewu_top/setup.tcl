@@ -23,6 +23,9 @@ namespace eval ewu {
     variable clock_far_wire 30.0
     # clock pin slew at SS, with 15 ps of margin to the sign-off's 60 ps at TT
     variable clock_slew_target 45
+    # Slew is repaired to 25% under the limit before routing, since the extracted wires of long and
+    # high-fanout nets ran up to 24% slower than the estimate (397 ps against 320 ps in clean_r6).
+    variable slew_margin 25
     # tiles, strip registers, port buffers
     variable picture_groups {u_tile_* u_* port_*}
 }
