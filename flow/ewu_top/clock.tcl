@@ -135,7 +135,7 @@ proc size_clock_drivers {} {
 # Give a register that the tree still reaches over a long wire, beyond the slew target, a leaf buffer of
 # its own beside its clock pin. The tiles' clock pins stay on the H-tree's leaves. The pins are found
 # first, because a new leaf drops the estimate of the net it joins, which would hide its other far pins.
-proc add_far_leaves {} {
+proc add_far_leaves {{prefix clock_far_leaf}} {
     global block dbu
     set master [[ord::get_db] findMaster $ewu::cts_leaf_buffer]
     set far {}
@@ -162,7 +162,7 @@ proc add_far_leaves {} {
     set added 0
     foreach entry $far {
         lassign $entry iterm x y
-        clock_buffer clock_far_leaf_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getNet] \
+        clock_buffer ${prefix}_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getNet] \
             [list $iterm] $master
         incr added
     }

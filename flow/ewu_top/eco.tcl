@@ -103,10 +103,12 @@ if {$eco_round == 1} {
     }
 }
 
-# Size up each clock buffer that still drives a clock pin beyond the slew target on the extracted wires.
-# A leaf added here would move its register's clock past the hold repair below, so leaves are added
-# only in the tree stage.
+# Size up each clock buffer that still drives a clock pin beyond the slew target on the extracted wires,
+# then give each register that a long wire still reaches beyond it a leaf of its own. The tree stage
+# judges these wires by estimate, which read 43 ps at SS where the extracted wire gave 64 ps on a 67 um
+# run to one output FIFO register. The hold repair below sees the leaves' delay.
 size_clock_drivers
+add_far_leaves clock_${tag}_far_leaf
 clock_pin_slew ${tag}_clock
 
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
