@@ -133,15 +133,18 @@ proc size_clock_drivers {} {
 }
 
 # Give a register that the tree still reaches over a long wire, beyond the slew target, a leaf buffer of
-# its own beside its clock pin. The tiles' clock pins stay on the H-tree's leaves. The pins are found
-# first, because a new leaf drops the estimate of the net it joins, which would hide its other far pins.
-proc add_far_leaves {{prefix clock_far_leaf}} {
+# its own beside its clock pin. A wire of twice that reach gets a leaf whatever its estimate, since the
+# router keeps wires into clock pins on the lower layers: one of 67 um to an output FIFO register was
+# estimated at 43 ps at SS and extracted at 64 ps (60.6 ps at TT against the sign-off's 60 ps, top_r7).
+# The tiles' clock pins stay on the H-tree's leaves. The pins are found first, because a new leaf drops
+# the estimate of the net it joins, which would hide its other far pins.
+proc add_far_leaves {} {
     global block dbu
     set master [[ord::get_db] findMaster $ewu::cts_leaf_buffer]
     set far {}
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew] || $slew <= $ewu::clock_slew_target} {
+        if {![string is double -strict $slew]} {
             continue
         }
         set sink [sta::sta_to_db_inst [$pin instance]]
@@ -155,14 +158,15 @@ proc add_far_leaves {{prefix clock_far_leaf}} {
         }
         lassign [$sink getLocation] x y
         lassign [[$driver getInst] getLocation] driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) >= $ewu::clock_far_wire * $dbu} {
+        set wire [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {($wire >= $ewu::clock_far_wire && $slew > $ewu::clock_slew_target) || $wire >= 2 * $ewu::clock_far_wire} {
             lappend far [list $iterm $x $y]
         }
     }
     set added 0
     foreach entry $far {
         lassign $entry iterm x y
-        clock_buffer ${prefix}_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getNet] \
+        clock_buffer clock_far_leaf_$added [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getNet] \
             [list $iterm] $master
         incr added
     }

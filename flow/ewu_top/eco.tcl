@@ -103,12 +103,10 @@ if {$eco_round == 1} {
     }
 }
 
-# Size up each clock buffer that still drives a clock pin beyond the slew target on the extracted wires,
-# then give each register that a long wire still reaches beyond it a leaf of its own. The tree stage
-# judges these wires by estimate, which read 43 ps at SS where the extracted wire gave 64 ps on a 67 um
-# run to one output FIFO register. The hold repair below sees the leaves' delay.
+# Size up each clock buffer that still drives a clock pin beyond the slew target on the extracted wires.
+# Leaves are added only in the tree stage: one added here, with the clock nets that it splits routed
+# again, left the router at 390 markers and setup at -67.9 ps at SS (top_r7).
 size_clock_drivers
-add_far_leaves clock_${tag}_far_leaf
 clock_pin_slew ${tag}_clock
 
 # Repair slew on the extracted wires, which run slower than the global route's estimate, then setup,
