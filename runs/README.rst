@@ -228,6 +228,33 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers, DRC pass
      - 3,157.8 own
+   * - `top_r7 <top_r7.rst>`_
+     - ewu_top
+     - route, extracted (slew repaired 25% under the limit)
+     - +4.8
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers
+     - 91,694.3 with the tiles
+   * - `top_r7 <top_r7.rst>`_
+     - ewu_top
+     - ECO (sign-off: one clock pin at 60.6 ps at TT)
+     - +16.9
+     - 0
+     - +7.3
+     - 0
+     - 0 router markers, DRC pass
+     - 91,711.6 with the tiles
+   * - `top_r7 <top_r7.rst>`_
+     - ewu_top
+     - ECO with far leaves (withdrawn)
+     - -67.9
+     - -1057.6
+     - -12.7
+     - 0
+     - 390 router markers
+     - 91,715.1 with the tiles
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst
