@@ -26,6 +26,20 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# The H-tree's double-width wires on M5 and M7 need the spacing of their layers' tables (0.072 um), more
+# than the rule's double spacing. The route stage kept it, but the ECO's router rerouted a broadcast net
+# 0.060 um beside the trunk on M5 (clean_r7), so the rule is raised to the tables' spacing first.
+set htree_rule [$block findNonDefaultRule htree]
+foreach layer {M4 M5 M6 M7} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set layer_rule [$htree_rule getLayerRule $tech_layer]
+    set table [$tech_layer getSpacing [$layer_rule getWidth]]
+    if {$table > [$layer_rule getSpacing]} {
+        $layer_rule setSpacing $table
+        ewu::say [format "eco: H-tree rule on %s at %.3f um of spacing" $layer [expr {$table / double($dbu)}]]
+    }
+}
+
 # note every cell and its master
 remove_fillers
 set before [ewu::masters]
