@@ -26,20 +26,6 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# The H-tree's double-width wires on M5 and M7 need the spacing of their layers' tables (0.072 um), more
-# than the rule's double spacing. The route stage kept it, but the ECO's router rerouted a broadcast net
-# 0.060 um beside the trunk on M5 (clean_r7), so the rule is raised to the tables' spacing first.
-set htree_rule [$block findNonDefaultRule htree]
-foreach layer {M4 M5 M6 M7} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set layer_rule [$htree_rule getLayerRule $tech_layer]
-    set table [$tech_layer getSpacing [$layer_rule getWidth]]
-    if {$table > [$layer_rule getSpacing]} {
-        $layer_rule setSpacing $table
-        ewu::say [format "eco: H-tree rule on %s at %.3f um of spacing" $layer [expr {$table / double($dbu)}]]
-    }
-}
-
 # note every cell and its master
 remove_fillers
 set before [ewu::masters]
@@ -214,7 +200,46 @@ foreach inst $changed {
         }
     }
 }
-set cleared [ewu::drop_wires [dict values $neighbours] {SIGNAL}]
+
+# Keep the wires of every such net that reaches across the H-tree's ruled nets. The router keeps the
+# spacing of a wide wire only when it routes that wire: it rerouted col1_bc_in[4] 0.060 um beside the
+# trunk's double-width M5, where the layer's table asks 0.072 um, both with the rule's own spacing and
+# with the rule raised to the table's (clean_r7). The route stage placed such nets clear of the tree.
+set htree_rule [$block findNonDefaultRule htree]
+set bands {}
+set band_reach [expr {round(1.0 * $dbu)}]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $htree_rule} {
+        set box [$net getTermBBox]
+        lappend bands [list [expr {[$box xMin] - $band_reach}] [expr {[$box yMin] - $band_reach}] \
+            [expr {[$box xMax] + $band_reach}] [expr {[$box yMax] + $band_reach}]]
+    }
+}
+set cleared 0
+set kept_nets {}
+foreach inst [dict values $neighbours] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        set across 0
+        foreach band $bands {
+            lassign $band x0 y0 x1 y1
+            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                set across 1
+            }
+        }
+        if {$across} {
+            dict set kept_nets [$net getName] 1
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+ewu::say "eco: [dict size $kept_nets] nets beside them keep their wires across the H-tree"
 ewu::say "eco: $cleared signal nets of [dict size $neighbours] cells beside them to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
