@@ -143,13 +143,14 @@ test:
 
 # Every level, the own checks and the hand-off views, failing at the end if any of them failed. Each part
 # notes its exit status, so that with make -j the tile's run goes on while the top is built, and the own
-# checks and hand-off run beside the top's sign-off.
+# checks and hand-off run beside the top's sign-off. The top's run waits for the tile's, since its levels
+# check reads the tile's report, which a tile run empties when it starts.
 .PHONY: signoff-ewu_tile signoff-ewu_top signoff-checks
 signoff-ewu_tile: $(TILE)/eco.odb
 	@mkdir -p build/signoff
 	status=0; $(SIGNOFF) signoff/ewu_tile.toml > build/signoff/ewu_tile.out 2>&1 || status=$$?; echo $$status > build/signoff/ewu_tile.status
 	@tail -1 build/signoff/ewu_tile.out
-signoff-ewu_top: $(TOP)/eco.odb
+signoff-ewu_top: $(TOP)/eco.odb signoff-ewu_tile
 	@mkdir -p build/signoff
 	status=0; $(SIGNOFF) signoff/ewu_top.toml > build/signoff/ewu_top.out 2>&1 || status=$$?; echo $$status > build/signoff/ewu_top.status
 	@tail -1 build/signoff/ewu_top.out
