@@ -92,8 +92,10 @@ are runs of ``tb/ewu_tb.sv``.
        views of both levels (top_r4), flat timing passes on every strip and
        row 0 path, at SS (setup +17.7 ps worst over all boundaries, hold
        +56.6 ps from the strip into row 0) and at FF (hold +20.0 ps from the
-       strip into row 0). The strip-to-row-0 skew is -19.5 ps at FF but
-       -45.4 ps at SS against the 40 ps budget, so that part is open
+       strip into row 0). The strip-to-row-0 skew was -19.5 ps at FF but
+       -45.4 ps at SS against the 40 ps budget there. The ECO stage now sets
+       the strip's tap from flat timing at both corners, and in clean_r7 the
+       skew is -14.2 ps at SS and -0.3 ps at FF, so the finding is closed
    * - R6
      - A elements 0x38 at scale 0x00 (2^-127) times B elements 0x38 at scale
        0xFE (2^127) are exactly 1.0, so every output element encodes 256 with

@@ -10,21 +10,20 @@ on the chip, one beside each matrix cluster. The ports and registers are
 given in the Lachute-EWU interface specification, and this guide covers what
 you need to place, supply, clock and time the block.
 
-The tile is signed off, but the top's sign-off is open on the items in the
-section Open items, so the engine is not. Every measured figure names its run
-in the run records. The figures of both levels come from run clean_r1, which
-built both from an empty build folder to their ECO layouts and ran their
-sign-off and the project's own checks on them.
+Both levels are signed off. Every measured figure names its run in the run
+records. The figures of both levels come from run clean_r7, which built both
+from an empty build folder to their ECO layouts and ran their sign-off, the
+project's own checks and the hand-off views on them.
 
 Outline and pins
 ================
 
 The outline is the frozen one of the Lachute-EWU specification, section
-Floorplan, and measures 121,004 um\ :sup:`2` in the sign-off of run clean_r1.
+Floorplan, and measures 121,004 um\ :sup:`2` in the sign-off of run clean_r7.
 Place each copy with its north edge towards the vector unit that feeds the
 operands, its east edge towards the shared result buffer and its west edge
 towards the register fabric. Pin positions are those of the abstract of run
-clean_r1.
+clean_r7.
 
 ======  ====  =========  ======================================================
 edge    pins  layer      ports
@@ -78,8 +77,8 @@ and must be budgeted by the chip outside the 2%.
 =====  ======  ==========================================  ======================
 level  budget  measured at TT (0.7 V), at workload power   source
 =====  ======  ==========================================  ======================
-tile   0.5%    0.22%                                       sign-off, run clean_r1
-top    1.5%    1.33% (9.3 mV on VSS, 7.6 mV on VDD)        sign-off, run clean_r1
+tile   0.5%    0.22%                                       sign-off, run clean_r7
+top    1.5%    1.33% (9.3 mV on VSS, 7.9 mV on VDD)        sign-off, run clean_r7
 =====  ======  ==========================================  ======================
 
 Clocks
@@ -88,18 +87,18 @@ Clocks
 The two clocks are asynchronous and meet only in the engine's synchronizers,
 so you balance each on its own. The insertion is measured from the pin to
 every register of the top and the sixteen tiles, flat and with extracted
-parasitics (``make check-clock`` on the layouts of run clean_r1).
+parasitics (``make check-clock`` on the layouts of run clean_r7).
 
 ==============  ============================  ========  =====  =================  =================
 clock           pin                           function  shift  insertion at SS    insertion at FF
 ==============  ============================  ========  =====  =================  =================
-``core_clk``    north, x 100.428 um, M5       1.0 ns    10 ns  501.8 to 619.6 ps  352.9 to 441.0 ps
-``fabric_clk``  west, M4                      2.0 ns    10 ns  66.2 to 70.7 ps    41.5 to 46.2 ps
+``core_clk``    north, x 100.428 um, M5       1.0 ns    10 ns  421.4 to 513.5 ps  297.3 to 356.5 ps
+``fabric_clk``  west, M4                      2.0 ns    10 ns  66.2 to 71.1 ps    41.5 to 46.6 ps
 ==============  ============================  ========  =====  =================  =================
 
-The same check gives a ``core_clk`` skew of 117.8 ps at SS and 88.1 ps at FF
-over all registers. At SS both the skew and the insertion are over the
-specification's 100 ps and 595 ps (see the section Open items). Treat each engine's ``core_clk`` pin as a sink whose
+The same check gives a ``core_clk`` skew of 92.1 ps at SS and 59.2 ps at FF
+over all registers, within the specification's 100 ps, and the insertion is
+within its 595 ps. Treat each engine's ``core_clk`` pin as a sink whose
 own latency is the engine's insertion, and balance it at each corner against
 the registers of the vector unit and the result path. The port budgets count
 from the engine's mean clock arrival, not from the pin.
@@ -163,7 +162,7 @@ Scan
 ====
 
 The engine has eleven chains. The lengths come from ``make check-scan-shift``
-on the layouts of run clean_r1, which shifted a pattern through every chain and
+on the layouts of run clean_r7, which shifted a pattern through every chain and
 saw it leave after exactly that many cycles.
 
 ========  ==============  ==========================================  ==========================
@@ -187,15 +186,15 @@ gating.
 Power
 =====
 
-The sign-off of run clean_r1 gives 188.2 mW for one engine. Each tile counts
+The sign-off of run clean_r7 gives 188.3 mW for one engine. Each tile counts
 in it with the 10.93 mW of its own sign-off, so the sixteen tiles take
-174.9 mW and the top's own cells 13.3 mW. Eight engines draw about 1.51 W at
+174.9 mW and the top's own cells 13.4 mW. Eight engines draw about 1.51 W at
 this workload.
 
 The figure is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode
 with ``core_clk`` at 1.0 GHz, on the final netlist with extracted parasitics.
 The activity is that of the testbench's sustained workload run, which takes
-one block a cycle (32 elements per ns in run clean_r1). That run simulates
+one block a cycle (32 elements per ns in run clean_r7). That run simulates
 without cell delays, so glitch power is not counted. No power figure is
 recorded at SS or FF.
 
@@ -250,38 +249,10 @@ time with the views:
 Open items
 ==========
 
-The engine is not signed off. The items below stand among the sign-off's
-pending items or the own checks' misses, each with its figure. The views of
-this guide are those of clean_r1's layout; runs clean_r4 to clean_r6 rebuilt
-the top's clock tree, and their figures are given where they differ.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - limit
-     - source
-   * - clock slew at TT
-     - 97.1 ps on 2 of 4,667 clock pins (chain 9's lockup latch) in clean_r1; every pin within 60 ps in clean_r4 and clean_r6
-     - 60 ps
-     - sign-off
-   * - clock insertion
-     - 619.6 ps at SS (clean_r1); 511.9 ps (clean_r6)
-     - 595 ps
-     - ``make check-clock``
-   * - clock skew
-     - 117.8 ps at SS (clean_r1); 92.6 ps (clean_r6)
-     - 100 ps
-     - ``make check-clock``
-   * - slew
-     - 325.8 ps at SS on 8 output FIFO data pins (clean_r6); none over in clean_r1
-     - 320 ps
-     - sign-off
-
-In clean_r1 the insertion and skew missed because the H-tree reached rows 0
-to 3 about 30 ps after rows 4 to 7, and the latch's slew because the tree
-stage missed one far clock pin; clean_r6's layout meets all three. Its one
-sign-off miss is the slew of 8 data pins on a net that the ECO's reroute
-lengthened, for which the ECO now runs a second round. Take the figures again
-from the next sign-off run before you close the chip.
+Both levels pass their sign-off in clean_r7, and no own check fails. The
+margins that matter when you balance the clock are small: the total
+``core_clk`` skew is 92.1 ps at SS against the specification's 100 ps, and
+the strip's registers are clocked 14.2 ps before row 0's at SS. The top has
+had no release run of the sign-off. The README lists the weaknesses that are
+known, among them the H-tree's double-width wires on M5 and M7, whose widths
+the technology's width tables do not list.

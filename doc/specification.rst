@@ -297,7 +297,7 @@ is about 10,000 cells.
      - 350,093 cells
    * - whole engine, placed
      - 396,000 cells
-     - 396,648 cells (16 x 23,443 and 21,560)
+     - 396,675 cells (16 x 23,443 and 21,587)
    * - whole engine, logic cells (sign-off's ``all_levels_cells``)
      - not planned
      - 323,002 cells
@@ -305,7 +305,7 @@ is about 10,000 cells.
      - 94 x 63 um at 52% utilization
      - 90.288 x 61.020 um at 52.0%
 
-The planned 396,000 cells match the placed count of run clean_r1, which adds
+The planned 396,000 cells match the placed count of run clean_r7, which adds
 the scan flops, the clock trees, hold buffers and repairs, port buffers, taps
 and the top's own cells to the synthesized netlists. Synthesized, the engine
 with LANES = 2 has 350,093 cells (16 x 21,121 and 12,157), and the sign-off's
@@ -703,12 +703,12 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - figure, at SS
      - budget
      - measured (clean_r1)
-     - measured (clean_r6)
+     - measured (clean_r7)
      - specification's limit
    * - H-tree, clock pin to tile clock pin
      - 340 ps
      - 322 to 327 ps in rows 4 to 7, 362 to 366 ps in rows 0 to 3
-     - 259 to 268 ps (route)
+     - 259.1 to 275.1 ps
      - none
    * - tile's own tree, clock pin to latest register
      - 255 ps
@@ -718,7 +718,7 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - insertion delay, total
      - 595 ps
      - 501.8 to 619.6 ps
-     - 419.3 to 511.9 ps
+     - 421.4 to 513.5 ps
      - 595 ps
    * - skew inside a tile
      - 80 ps
@@ -728,17 +728,17 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - spread of the H-tree over the rows
      - 20 ps
      - 44 ps
-     - 9 ps (route)
+     - 16 ps
      - none
    * - strip to row 0, mean arrivals
      - 40 ps
      - 3.6 ps
-     - -8.7 ps
+     - -14.2 ps
      - none
    * - skew across all tiles and the top
      - 100 ps
      - 117.8 ps
-     - 92.6 ps
+     - 92.1 ps
      - 100 ps
 
 The plan's budgets (300 ps for the top, 150 ps for the tile and 40 ps of skew)
@@ -749,12 +749,14 @@ leave the H-tree 340 ps and 20 ps. In clean_r1 the H-tree ran 26 ps over its
 budget in rows 0 to 3, where its trunk shared the tracks of the wires that feed
 them. With the trunk beside the tree, the column channel's H-tree nets at
 double spacing (and double width on M5 and M7), and a leaf for each tile, the
-H-tree reaches every tile's pin within 9 ps (clean_r6). The strip's own tree
-still spreads its registers over about 100 ps (410 to 519 ps at SS in
-clean_r6; in clean_r4 the output FIFO's clock-gated head slices came about
-80 ps after its ungated registers), which these budgets do not carry; in clean_r6 the strip's spread lies around the tiles' and the total
-skew meets its limit with 7.4 ps to spare. At FF every figure is within its
-limit (clean_r6: insertion 297.3 to 354.8 ps, skew 57.5 ps).
+H-tree reaches every tile's pin within 9 ps in clean_r6 and 16 ps in
+clean_r7, on its ECO layout. The strip's own tree still spreads its registers
+over about 100 ps (410 to 519 ps at SS in clean_r6; the output FIFO's
+clock-gated head slices come last, at about 509 ps in top_r7), which these
+budgets do not carry. Its spread lies around the tiles', and the total skew
+meets its limit with 7.9 ps to spare in clean_r7 (7.4 ps in clean_r6), and the
+insertion with 81.5 ps. At FF every figure is within its limit (clean_r7:
+insertion 297.3 to 356.5 ps, skew 59.2 ps).
 
 ``fabric_clk`` has a small tree of its own in the west end of the strip. In
 scan shift every clock runs at 100 MHz.

@@ -255,6 +255,42 @@ each run is in the file named in the first column.
      - 0
      - 390 router markers
      - 91,715.1 with the tiles
+   * - `clean_r7 <clean_r7.rst>`_
+     - ewu_tile
+     - ECO (sign-off: PASS)
+     - +0.93
+     - 0
+     - +11.3
+     - 0
+     - DRC pass
+     - 3,248.1
+   * - `clean_r7 <clean_r7.rst>`_
+     - ewu_top
+     - route, extracted
+     - +6.6
+     - 0
+     - +1.6
+     - 0
+     - 0 router markers
+     - 91,696.2 with the tiles
+   * - `clean_r7 <clean_r7.rst>`_
+     - ewu_top
+     - first ECO (sign-off: one routing spacing fault)
+     - +15.7
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, 1 sign-off routing marker
+     - 3,176.2 own
+   * - `clean_r7 <clean_r7.rst>`_
+     - ewu_top
+     - ECO (sign-off: PASS)
+     - +16.1
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, DRC pass
+     - 3,176.2 own
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst
