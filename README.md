@@ -163,7 +163,7 @@ hand-off views (`make handoff`) and their check against the layout (`make
 check-views`), and fails at the end if any part failed. With `make -j3` the
 tile's sign-off runs while the top is built, and the own checks beside the
 top's sign-off. `SIGNOFF_RECORD=--record` writes the figures into
-`runs/signoff.csv`. From an empty build it takes about three and a half hours
+`runs/signoff.csv`. From an empty build it takes about four hours
 on this machine. A stage is rebuilt when the content of its inputs changes;
 runs use 8 threads, and the flow repeats exactly at that count.
 
