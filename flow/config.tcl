@@ -76,6 +76,13 @@ namespace eval ewu {
     variable top_place_density 0.5
     variable setup_margin 0
     variable hold_margin 6
+    # The routed tile keeps 8 ps of hold above its margin. Rerouting took 6.4 ps of hold at FF in the first ECO,
+    # and flat timing read a tile's own paths 2.5 ps worse than the tile alone.
+    variable tile_routed_hold_margin 14
+    # The route stage repairs past that, because extraction read hold 2.5 ps and setup 6.6 ps worse than the
+    # global-route estimate (clean_r7), and every cell that the ECO changes is routed again.
+    variable tile_route_hold_margin 17
+    variable tile_route_setup_margin 8
     variable slvt_share 0.28
     variable max_utilization 80
     variable buffer_cell BUFx4_ASAP7_75t_L

@@ -196,10 +196,114 @@ namespace eval ewu {
         filler_placement $fill_cells
         global_connect
         detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
-        say "router violations: [detailed_route_num_drvs]"
+        check_markers route
         estimate_parasitics -global_routing
         report_stage route
         save_stage route
+    }
+
+    # Count the router's markers by type and layer from its report. Any marker stops the stage, after the
+    # database is saved beside the stage's own for a look at the boxes.
+    proc check_markers {stage} {
+        variable level
+        set count [detailed_route_num_drvs]
+        set report build/$level/reports/${stage}_drc.rpt
+        set kinds [dict create]
+        set listed 0
+        if {[file exists $report]} {
+            set stream [open $report]
+            set text [read $stream]
+            close $stream
+            foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+                set type [string trim [lindex [split $entry \n] 0]]
+                if {![regexp {on Layer (\S+)} $entry match layer]} {
+                    set layer "no layer"
+                }
+                dict incr kinds "$type on $layer"
+                incr listed
+            }
+        }
+        say "$stage: router markers $count"
+        foreach kind [lsort [dict keys $kinds]] {
+            say "$stage:   [dict get $kinds $kind] $kind"
+        }
+        if {$count == 0 && $listed == 0} {
+            return
+        }
+        if {$listed != $count} {
+            say "$stage: the report lists $listed markers, the router counts $count"
+        }
+        write_db build/$level/${stage}_markers.odb
+        error "$stage: the detailed route ended with $count markers (database in build/$level/${stage}_markers.odb)"
+    }
+
+    # The input buffer of a crossing drives the whole M5 wire down the tile (about 15 fF), so it is the one to size.
+    # BUFx12f brings 2.3 fF to the pin, which the 4 fF port load of the tile above still covers.
+    proc size_crossing_inputs {stage} {
+        set sized 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match port_in_* [$inst getName]] || [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_SL"} {
+                continue
+            }
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match port_out_* [$load getName]]} {
+                    continue
+                }
+                if {[get_property [get_pins [$load getName]/Y] slack_max] < 15.0} {
+                    replace_cell [$inst getName] BUFx12f_ASAP7_75t_SL
+                    incr sized
+                    break
+                }
+            }
+        }
+        say "$stage: $sized crossing input buffers sized to BUFx12f"
+    }
+
+    # size the drivers of slow buffered nets
+    proc size_wide_drivers {stage} {
+        set slew_limit 300.0
+        foreach cell [get_cells -filter "ref_name=~BUF*"] {
+            set output [get_pins -of_objects $cell -filter "direction==output"]
+            set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"]
+            if {[llength $loads] < 16} {
+                continue
+            }
+            set worst 0.0
+            foreach pin $loads {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst < $slew_limit} {
+                continue
+            }
+            set flavour [lindex [split [get_property $cell ref_name] _] end]
+            if {[get_property $cell ref_name] eq "BUFx12f_ASAP7_75t_$flavour"} {
+                continue
+            }
+            say [format "%s: %s drives %d pins at up to %.1f ps, sized to BUFx12f" $stage [get_full_name $cell] [llength $loads] $worst]
+            replace_cell $cell BUFx12f_ASAP7_75t_$flavour
+        }
+    }
+
+    # Repair a tile's hold with LVT buffers, kept off the port nets, where they would sit in front of a
+    # crossing's own buffer and eat its budget.
+    proc repair_tile_hold {margin} {
+        variable max_utilization
+        set port_nets {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set net [$bterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch 1
+                lappend port_nets $net
+            }
+        }
+        set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+        set_dont_use $slvt_cells
+        repair_timing -hold -hold_margin $margin -max_utilization $max_utilization
+        unset_dont_use $slvt_cells
+        foreach net $port_nets {
+            $net setDoNotTouch 0
+        }
     }
 
     # note the master of every cell
@@ -277,7 +381,7 @@ namespace eval ewu {
             drop_wires [list $inst] {SIGNAL CLOCK}
             say "$stage: routing again without the wires of [$inst getName]"
         }
-        say "router violations: [detailed_route_num_drvs]"
+        check_markers $stage
     }
 
     # Join every cell to the supplies. global_connect passes over dont_touch cells, which the top's H-tree

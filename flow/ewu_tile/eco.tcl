@@ -20,68 +20,12 @@ set before [ewu::masters]
 set_routing_layers -signal $ewu::min_layer-$ewu::top_layer -clock $ewu::clock_min_layer-$ewu::top_layer
 global_route -start_incremental
 
-# The input buffer of a crossing drives the whole M5 wire down the tile (about 15 fF), so it is the one to size.
-# BUFx12f brings 2.3 fF to the pin, which the 4 fF port load of the tile above still covers.
-set crossings 0
-foreach inst [$block getInsts] {
-    if {![string match port_in_* [$inst getName]]} {
-        continue
-    }
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match port_out_* [$load getName]]} {
-            continue
-        }
-        if {[get_property [get_pins [$load getName]/Y] slack_max] < 15.0} {
-            replace_cell [$inst getName] BUFx12f_ASAP7_75t_SL
-            incr crossings
-            break
-        }
-    }
-}
-ewu::say "eco: $crossings crossing input buffers sized to BUFx12f"
-
-# size the drivers of slow buffered nets
-set slew_limit 300.0
-foreach cell [get_cells -filter "ref_name=~BUF*"] {
-    set output [get_pins -of_objects $cell -filter "direction==output"]
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"]
-    if {[llength $loads] < 16} {
-        continue
-    }
-    set worst 0.0
-    foreach pin $loads {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst < $slew_limit} {
-        continue
-    }
-    set flavour [lindex [split [get_property $cell ref_name] _] end]
-    ewu::say [format "eco: %s drives %d pins at up to %.1f ps, sized to BUFx12f" [get_full_name $cell] [llength $loads] $worst]
-    replace_cell $cell BUFx12f_ASAP7_75t_$flavour
-}
+ewu::size_crossing_inputs eco
+ewu::size_wide_drivers eco
 
 # repair what is left
 repair_timing -setup -setup_margin $ewu::setup_margin -max_utilization $ewu::max_utilization
-
-# Keep hold buffers off the port nets, where they would sit in front of a crossing's own buffer and eat its budget.
-# Repair to 8 ps above the tile's margin: rerouting the repaired nets took 6.4 ps of hold at FF from the first
-# ECO, and flat timing read a tile's own paths 2.5 ps worse than the tile alone.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        $net setDoNotTouch 1
-        lappend port_nets $net
-    }
-}
-set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin [expr {$ewu::hold_margin + 8}] -max_utilization $ewu::max_utilization
-unset_dont_use $slvt_cells
-foreach net $port_nets {
-    $net setDoNotTouch 0
-}
+ewu::repair_tile_hold $ewu::tile_routed_hold_margin
 ewu::report_stage eco_sized
 
 # legalize the new and resized cells only

@@ -15,13 +15,14 @@ set_dont_use $slvt_cells
 # route globally and report
 ewu::route_global
 
-# repair on the routed estimate
+# Repair on the routed estimate to the margins of the routed tile, so that the ECO has little left to change.
 global_route -start_incremental
 repair_design -max_utilization $ewu::max_utilization
+ewu::size_crossing_inputs route
+ewu::size_wide_drivers route
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $ewu::setup_margin -max_utilization $ewu::max_utilization -repair_tns 100
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $ewu::hold_margin -max_utilization $ewu::max_utilization
+repair_timing -setup -setup_margin $ewu::tile_route_setup_margin -max_utilization $ewu::max_utilization -repair_tns 100
+ewu::repair_tile_hold $ewu::tile_route_hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $out/route.guide
 

@@ -296,7 +296,7 @@ for {set attempt 0} {1} {incr attempt} {
     ewu::drop_wires $cells {SIGNAL CLOCK}
     ewu::say "eco: routing again without the wires of [llength $cells] cells at [join $failed {, }]"
 }
-ewu::say "router violations: [detailed_route_num_drvs]"
+ewu::check_markers eco
 
 # Fill after routing, since fillers placed ahead of the router on a routed block leave it too little room.
 filler_placement $ewu::fill_cells
