@@ -42,15 +42,17 @@ module ewu_fma_lza_bound (
     assign magnitude_placed = ~|magnitude_shifted[205:78] & (magnitude_shifted[77] | magnitude_shifted[76]);
     assign incremented_placed = ~|incremented_shifted[205:78] & (incremented_shifted[77] | incremented_shifted[76]);
 
-    // A zero sum with the +1 is left out, because its indicator is empty. The FMA never
-    // uses the count there, since only two subnormal factors give a product equal to the
-    // aligned addend plus one, and that addend then takes the dominant path.
+    // A zero sum has an empty indicator, so its +1 is not placed. The FMA never forms
+    // that sum with the +1 (ewu_fma_zero_sum.v).
     always @* begin
         if (in_window && |magnitude) begin
             assert (magnitude_placed);
         end
         if (in_window && positive) begin
             assert (incremented_placed);
+        end
+        if (total == 79'd0) begin
+            assert (count == 7'd127);
         end
     end
 

@@ -81,9 +81,16 @@ module ewu_fma_window_bound (
     assign magnitude_shifted = {129'b0, magnitude} << count;
     assign lost = |magnitude_shifted[205:78];
 
-    // leave out a zero sum with the +1, as in the anticipator bound
+    // A zero total with the +1 leaves a magnitude of 1 and an empty indicator, so the
+    // shifter drops the one and the window is empty. The FMA never forms that total
+    // (ewu_fma_zero_sum.v).
     always @* begin
-        if (|magnitude && !(plus_one && total == 79'd0)) begin
+        if (plus_one && total == 79'd0) begin
+            assert (magnitude == 77'd1);
+            assert (count == 7'd127);
+            assert (lost);
+            assert (window == 26'd0);
+        end else if (|magnitude) begin
             assert (!lost);
             assert (window[25] | window[24]);
         end

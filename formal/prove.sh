@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Anticipator proofs
+# FMA proofs
 set -uo pipefail
 
 mode=${1:?usage: formal/prove.sh prove|selftest}
@@ -16,12 +16,12 @@ done
 
 # choose the tasks and the outcome that each must reach
 if [[ $mode == prove ]]; then
-    tasks="lza_z3 lza_pdr window_z3 window_pdr"
+    tasks="lza_z3 lza_pdr window_z3 window_pdr zero_sum_z3 nan_z3"
     expected=PASS
 elif [[ $mode == selftest ]]; then
-    tasks="lza_z3_selftest lza_pdr_selftest window_z3_selftest window_pdr_selftest"
+    tasks="lza_z3_selftest lza_pdr_selftest window_z3_selftest window_pdr_selftest zero_sum_z3_selftest nan_z3_selftest"
     expected=FAIL
-    formal/plant_fault.sh rtl/tile/ewu_fma_lza.v "$work/selftest/ewu_fma_lza.v" || exit 1
+    formal/plant_fault.sh rtl/tile "$work/selftest" || exit 1
 else
     echo "$target: FAIL (unknown mode $mode)"
     exit 1
@@ -59,7 +59,7 @@ for task in $tasks; do
             failed="$failed $task"
             continue
         fi
-        echo "$target $task: PASS, the faulty anticipator fails in ${seconds:-?} s with this counterexample:"
+        echo "$target $task: PASS, the faulty copy fails in ${seconds:-?} s with this counterexample:"
         python3 formal/counterexample.py "$trace" || failed="$failed $task"
     else
         echo "$target $task: PASS in ${seconds:-?} s"

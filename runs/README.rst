@@ -296,5 +296,7 @@ The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst
 <bench_r3.rst>`_ (tile ports checked from the top-level testbench, refused by
 sign-off) and `bench_r4.rst <bench_r4.rst>`_ (the tile's own testbench as its
-sign-off bench). The proof of the FMA's anticipator bound is recorded in
-`prove_lza.rst <prove_lza.rst>`_.
+sign-off bench) and `bench_r5.rst <bench_r5.rst>`_ (every NaN that reaches the
+requantizer is 0x7FC00000). The proofs of the FMA's anticipator bound, its zero
+total with the +1 and its NaN encoding are recorded in `prove_lza.rst
+<prove_lza.rst>`_.

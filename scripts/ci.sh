@@ -26,6 +26,7 @@ models() {
     tests/unit/requant/run.sh &&
     tests/unit/fma/run.sh &&
     tests/unit/tile/run.sh &&
+    tests/unit/tile/run.sh --nan-fault &&
     tests/unit/top/run.sh
 }
 

@@ -95,6 +95,62 @@ def special_blocks(fmt_a, fmt_b):
     return blocks
 
 
+E5M2_ZEROS = (0x00, 0x80)
+E5M2_INFS = (0x7C, 0xFC)
+E5M2_NANS = (0x7D, 0x7E, 0x7F, 0xFD, 0xFE, 0xFF)
+E5M2_ONE = 0x3C
+
+
+def nan_mix_blocks(count):
+    """E5M2 blocks drawn from zeros, Infs, every NaN code and finite elements."""
+    blocks = []
+    choices = E5M2_ZEROS + E5M2_INFS + E5M2_NANS
+    for _ in range(count):
+        a = [rng.choice(choices + (random_element(model.FMT_E5M2),)) for _ in range(model.ELEMENTS)]
+        b = [rng.choice(choices + (random_element(model.FMT_E5M2),)) for _ in range(model.ELEMENTS)]
+        blocks.append((beat(a, random_scale()), beat(b, random_scale())))
+    return blocks
+
+
+def single_nan_blocks(pair):
+    """One block per row and lane, with the pair of elements that gives NaN in that slot."""
+    blocks = []
+    for element in range(COLUMN_ELEMENTS):
+        a = [random_element(model.FMT_E5M2, 10, 18) for _ in range(model.ELEMENTS)]
+        b = [random_element(model.FMT_E5M2, 10, 18) for _ in range(model.ELEMENTS)]
+        a[element], b[element] = pair(element)
+        blocks.append((beat(a, 127), beat(b, 127)))
+    return blocks
+
+
+def nan_jobs():
+    """NaN from every route: NaN codes, scale 0xFF, Inf x 0, Inf - Inf and NaN alphas with payloads."""
+    jobs = []
+    e5m2 = model.FMT_E5M2
+
+    # a x b: Inf x 0 in each slot, mixes and scale 0xFF on either operand
+    config = model.make_config(model.MODE_MUL, e5m2, e5m2, model.OUT_E4M3)
+    blocks = nan_mix_blocks(6) + single_nan_blocks(lambda element: (rng.choice(E5M2_INFS), rng.choice(E5M2_ZEROS)))
+    finite = [random_element(e5m2) for _ in range(model.ELEMENTS)]
+    blocks += [(beat(finite, 0xFF), beat(finite, 127)), (beat(finite, 127), beat(finite, 0xFF))]
+    jobs.append((config, random_alpha(), 0, 20, blocks))
+
+    # alpha a + b: Inf alpha times 0, Inf alpha against -Inf, Inf - Inf through a finite alpha, 0 x Inf
+    def infinite_alpha(element):
+        return (0x00, E5M2_ONE) if element % 2 else (E5M2_ONE, 0xFC)
+
+    config = model.make_config(model.MODE_AXPY, e5m2, e5m2, model.OUT_E2M3)
+    jobs.append((config, 0x7F800000, 0, 0, nan_mix_blocks(4) + single_nan_blocks(infinite_alpha)))
+    jobs.append((config, 0x3FC00000, 0, 0, nan_mix_blocks(4) + single_nan_blocks(lambda element: (0x7C, 0xFC))))
+    jobs.append((config, 0x00000000, 0, 0, nan_mix_blocks(4) + single_nan_blocks(lambda element: (rng.choice(E5M2_INFS), E5M2_ONE))))
+
+    # The decoder returns only 0x7FC00000, so alpha is the one operand that carries a payload.
+    config = model.make_config(model.MODE_AXPY, model.FMT_E4M3, model.FMT_E4M3, model.OUT_E2M1)
+    for alpha in (0x7F800001, 0xFFBFFFFF, 0x7FFFFFFF, 0xFFC00001):
+        jobs.append((config, alpha, 0, 0, [random_block(model.FMT_E4M3, model.FMT_E4M3) for _ in range(3)]))
+    return jobs
+
+
 def expected(config, alpha, beat_a, beat_b):
     out_fmt = model.config_fields(config)[3]
     results = model.block_results(config, alpha, beat_a, beat_b)
@@ -145,6 +201,7 @@ def main():
     streaming = [random_block(model.FMT_E5M2, model.FMT_E4M3) for _ in range(300)]
     config = model.make_config(model.MODE_AXPY, model.FMT_E5M2, model.FMT_E4M3, model.OUT_E2M3)
     jobs.append((config, random_alpha(), 0, 10, streaming))
+    jobs += nan_jobs()
 
     # write the files
     total = 0

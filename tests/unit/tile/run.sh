@@ -27,5 +27,25 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial uni
     "$root"/rtl/tile/ewu_max_chain.v $fma "$root/rtl/lib/ewu_clock_gate.v" "$build/asap7_seq_cells.v" \
     > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; exit 1; }
 
+# With --nan-fault the bench must fail on a NaN other than 0x7FC00000 planted at one FMA.
+if [ "${1:-}" = "--nan-fault" ]; then
+    echo "tile: running with a planted NaN"
+    if "$build/obj/Vtb_tile" +verilator+rand+reset+2 +verilator+seed+7 +nan_fault > "$build/nan_fault.log" 2>&1; then
+        tail -5 "$build/nan_fault.log"
+        echo "tile nan-fault: FAIL, the bench passed with the planted NaN"
+        exit 1
+    fi
+    grep -A1 "NaN not canonical" "$build/nan_fault.log" | head -8 || true
+    for point in "FMA NaN" "requantizer NaN"; do
+        if ! grep -q "$point not canonical" "$build/nan_fault.log"; then
+            echo "tile nan-fault: FAIL, no '$point not canonical' in $build/nan_fault.log"
+            exit 1
+        fi
+    done
+    grep "passed, .* failed" "$build/nan_fault.log"
+    echo "tile nan-fault: PASS, both NaN checks failed on the planted NaN"
+    exit 0
+fi
+
 echo "tile: running"
 "$build/obj/Vtb_tile" +verilator+rand+reset+2 +verilator+seed+7

@@ -65,6 +65,43 @@ module tb_tile;
     wire [14:0]  top_max = max_out[14:0];
     wire [127:0] top_res = res_out[127:0];
 
+    // The chain and the requantizer tell NaN from Inf by bit 22 alone, so every NaN that
+    // an FMA writes to its buffer, and every NaN that a requantizer loads, must be
+    // 0x7FC00000. Both are checked in every cycle.
+    integer fma_nans;
+    integer requant_nans;
+
+    genvar c;
+    genvar l;
+
+    generate
+        for (c = 0; c < ROWS; c = c + 1) begin : nan_row
+            for (l = 0; l < 2; l = l + 1) begin : nan_lane
+                wire        fma_valid = row[c].u_tile.lane[l].u_lane.fma_valid;
+                wire [31:0] fma_result = row[c].u_tile.lane[l].u_lane.fma_result;
+                wire        requant_valid = row[c].u_tile.lane[l].u_lane.u_requant.align_valid;
+                wire [31:0] requant_result = row[c].u_tile.lane[l].u_lane.u_requant.result;
+
+                always @(negedge clk) begin
+                    if (fma_valid && (&fma_result[30:23]) && (|fma_result[22:0])) begin
+                        fma_nans = fma_nans + 1;
+                        if (fma_result !== 32'h7FC00000) begin
+                            fail("FMA NaN not canonical");
+                            $display("tile:   row %0d lane %0d FMA result %08h", c, l, fma_result);
+                        end
+                    end
+                    if (requant_valid && (&requant_result[30:23]) && (|requant_result[22:0])) begin
+                        requant_nans = requant_nans + 1;
+                        if (requant_result !== 32'h7FC00000) begin
+                            fail("requantizer NaN not canonical");
+                            $display("tile:   row %0d lane %0d requantizer input %08h", c, l, requant_result);
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
+
     // vectors
     reg [31:0]  size [0:1];
     reg [71:0]  job_data [0:MAX_JOBS-1];
@@ -253,12 +290,18 @@ module tb_tile;
 
     integer k;
     integer job_cycles;
+    reg     nan_fault;
+    reg     nan_planted;
 
     initial begin
         clk = 1'b0;
         seed = 5;
         passed = 0;
         failed = 0;
+        fma_nans = 0;
+        requant_nans = 0;
+        nan_fault = $test$plusargs("nan_fault");
+        nan_planted = 1'b0;
         held = 0;
         cycle = 0;
         have_last = 1'b0;
@@ -304,6 +347,14 @@ module tb_tile;
             alpha = job_data[job][39:8];
             config_bits = job_data[job][7:0];
             $display("tile: job %0d, config %02h, alpha %08h, %0d blocks", job, config_bits, alpha, job_end - job_start);
+
+            // With +nan_fault, the first job with a NaN alpha gets 0x7FA00000, a NaN with
+            // bit 22 clear, at the output of row 0 lane 0.
+            if (nan_fault && !nan_planted && (&alpha[30:23]) && (|alpha[22:0])) begin
+                $display("tile: planting NaN 7fa00000 at the FMA output of row 0 lane 0");
+                force row[0].u_tile.lane[0].u_lane.fma_result = 32'h7FA00000;
+                nan_planted = 1'b1;
+            end
             @(negedge clk);
             cycle = cycle + 1;
             check_outputs(1'b1);
@@ -325,6 +376,9 @@ module tb_tile;
                 $fatal(1);
             end
             $display("tile: job %0d done, %0d blocks in %0d cycles", job, job_end - job_start, job_cycles);
+            if (nan_planted) begin
+                release row[0].u_tile.lane[0].u_lane.fma_result;
+            end
             job_start = job_end;
             if (job == jobs / 2) begin
                 $display("tile: reset in the middle of junk traffic");
@@ -344,6 +398,11 @@ module tb_tile;
             failed = failed + 1;
         end
         $display("tile: %0d idle cycles held the result register", held);
+        $display("tile: %0d NaN results left the FMAs and %0d entered the requantizers", fma_nans, requant_nans);
+        if (fma_nans == 0 || requant_nans == 0) begin
+            $display("tile: MISMATCH no NaN reached the checks");
+            failed = failed + 1;
+        end
         $display("tile: %0d passed, %0d failed", passed, failed);
         if (failed != 0 || passed == 0) begin
             $fatal(1);
