@@ -132,6 +132,39 @@ proc size_clock_drivers {} {
     ewu::say "$sized clock buffers sized up for the clock pin slew"
 }
 
+# Size up each of the strip's clock gates whose output reaches a load beyond the slew target at SS, a step
+# at a time. The RTL's gates are the smallest ICG, which put 43 to 53 ps into the output FIFO head slices'
+# branches, each gate driving its tree's root buffer and a far leaf, against 19 ps in the entries' branches.
+proc size_clock_gates {} {
+    set ladder {ICGx1 ICGx2 ICGx3}
+    set sized 0
+    for {set round 0} {$round < 2} {incr round} {
+        estimate_parasitics -placement
+        set gates {}
+        foreach cell [get_cells -filter "ref_name=~ICG*"] {
+            set master [get_property $cell ref_name]
+            lassign [split $master _] size
+            set step [lsearch $ladder $size]
+            if {$step < 0 || $step == [llength $ladder] - 1} {
+                continue
+            }
+            set output [get_pins -of_objects $cell -filter "direction==output"]
+            set worst 0.0
+            foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $ewu::clock_slew_target} {
+                lappend gates $cell [string map [list $size [lindex $ladder [expr {$step + 1}]]] $master]
+            }
+        }
+        foreach {cell master} $gates {
+            replace_cell $cell $master
+            incr sized
+        }
+    }
+    ewu::say "$sized clock gates sized up for the slew at their loads"
+}
+
 # Give a register that the tree still reaches over a long wire, beyond the slew target, a leaf buffer of
 # its own beside its clock pin. A wire of twice that reach gets a leaf whatever its estimate, since the
 # router keeps wires into clock pins on the lower layers: one of 67 um to an output FIFO register was
@@ -171,4 +204,126 @@ proc add_far_leaves {} {
         incr added
     }
     ewu::say "$added leaf buffers beside far clock pins"
+}
+
+# first width above the given one in a layer's width table of the technology LEF
+proc next_listed_width {layer width} {
+    set stream [open $ewu::tech_lef]
+    set text [read $stream]
+    close $stream
+    if {![regexp "\nLAYER $layer\n(.*?)\nEND $layer\n" $text -> body]
+        || ![regexp {WIDTHTABLE ([0-9. ]+);} $body -> table]} {
+        error "the technology LEF has no width table for $layer"
+    }
+    foreach listed $table {
+        if {$listed > $width + 1e-6} {
+            return $listed
+        }
+    }
+    error "the width table of $layer lists nothing above $width um"
+}
+
+# Move branches of the strip's tree past the tree builder's latency buffers wherever that brings the
+# registers below them nearer to the strip's mean arrival at SS, without taking any of them past the early limit.
+# The tree builder balances the small clock-gated branches against the wide ones with chains of these
+# buffers, and overshot: in clean_r7 the output FIFO head slices and the dispatch entries came 20 to
+# 45 ps after the strip's mean, and the head slices set the array's latest arrival. Each branch that a
+# latency buffer drives is judged on its own, and branches with disjoint registers below them move
+# together, each round on a new estimate. A latency buffer left without loads is deleted.
+proc trim_latency_buffers {} {
+    global block
+    set moved 0
+    for {set round 0} {$round < 10} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach pin [all_registers -clock core_clk -clock_pins] {
+            set cell [get_property [$pin instance] ref_name]
+            if {$cell eq $ewu::block_cell || [string match ICG* $cell]} {
+                continue
+            }
+            dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} {
+                continue
+            }
+            set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+                - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$load getIoType] ne "INPUT"} {
+                    continue
+                }
+                set below [clock_sinks $load $arrivals]
+                if {![llength $below]} {
+                    continue
+                }
+                set times [lmap iterm $below {dict get $arrivals $iterm}]
+                set below_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                set gain [expr {abs($below_mean - $mean) - abs($below_mean - $delay - $mean)}]
+                if {$gain > 0 && [tcl::mathfunc::min {*}$times] - $delay >= $mean - $ewu::strip_early_limit} {
+                    lappend candidates [list $gain $inst $load $below]
+                }
+            }
+        }
+        if {![llength $candidates]} {
+            break
+        }
+        set taken {}
+        set count 0
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            lassign $candidate gain inst load below
+            set free 1
+            foreach iterm $below {
+                if {[dict exists $taken $iterm]} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            foreach iterm $below {
+                dict set taken $iterm 1
+            }
+            $load disconnect
+            $load connect [[$inst findITerm A] getNet]
+            incr count
+        }
+        foreach inst [$block getInsts] {
+            if {[string match delaybuf_* [$inst getName]] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+                set output [[$inst findITerm Y] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+            }
+        }
+        incr moved $count
+        ewu::say [format "latency buffers: strip mean %.1f ps, %d branches moved past one" $mean $count]
+    }
+    estimate_parasitics -placement
+    return $moved
+}
+
+# register clock pins at or below a clock input pin, through buffers and clock gates, among the given arrivals
+proc clock_sinks {pin arrivals} {
+    if {[dict exists $arrivals $pin]} {
+        return [list $pin]
+    }
+    set master [[[$pin getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+        return {}
+    }
+    set sinks {}
+    foreach output [[$pin getInst] getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                lappend sinks {*}[clock_sinks $load $arrivals]
+            }
+        }
+    }
+    return $sinks
 }

@@ -109,27 +109,43 @@ set twin [$block findInst clock_h1_0]
 set twin_y [expr {[lindex [$twin getLocation] 1] / double($dbu) + $row_height / double($dbu) * 4.5}]
 clock_buffer clock_strip_tap $middle_x $twin_y [[$twin findITerm A] getNet] $strip_roots
 
-# Route the trunk and the H-tree's nets in the column channel at double spacing on M4 to M7, and at double
-# width on the upright layers M5 and M7 that carry their long runs, which halves those wires' resistance
-# and their coupling to each other there. The deck forbids an M4 wire whose width is an even multiple of
-# the minimum (M4.W.3, 12 markers on the double-width rule in clean_r4), so M4 and M6 keep the default
-# width. The nets that reach out to the leaves keep the default rule: at double width they jogged
-# through the crowded channel above row 0 and left six markers of the rect-only rule on M5. The rule is
-# read back, since create_ndr takes pairs of layers and values and leaves a malformed list at the
-# default width with only a warning.
-set ruled_layers {M4 M5 M6 M7}
+# Route the trunk and the H-tree's nets in the column channel by a rule of their own on M4 to M7. On the
+# upright layers M5 and M7, which carry their long runs, the wires take the first width above the minimum
+# that the layer's width table lists (0.12 um on M5, 0.16 um on M7), which cuts their resistance to a fifth,
+# with the spacing that the layer's spacing table asks for a wire that wide. M4 and M6 keep the default
+# width at double spacing, since the deck forbids an M4 wire whose width is an even multiple of the
+# minimum (M4.W.3). The nets that reach out to the leaves keep the default rule: at double width they
+# jogged through the crowded channel above row 0 and left six markers of the rect-only rule on M5. The
+# rule is read back, since create_ndr leaves a malformed list at the default width with only a warning.
+set tech [ord::get_db_tech]
+set tech_dbu [$tech getDbUnitsPerMicron]
 set wide {M5 M7}
-create_ndr -name htree -width {M4 *1 M5 *2 M6 *1 M7 *2} -spacing {M4:M7 *2}
+set widths {}
+set spacings {}
+set expected {}
+foreach layer {M4 M5 M6 M7} {
+    set tech_layer [$tech findLayer $layer]
+    set width [$tech_layer getWidth]
+    if {$layer in $wide} {
+        set width [expr {round([next_listed_width $layer [expr {double($width) / $tech_dbu}]] * $tech_dbu)}]
+    }
+    set spacing [expr {max(2 * [$tech_layer getSpacing], [$tech_layer getSpacing $width])}]
+    lappend widths $layer [expr {double($width) / $tech_dbu}]
+    lappend spacings $layer [expr {double($spacing) / $tech_dbu}]
+    dict set expected $layer [list $width $spacing]
+}
+create_ndr -name htree -width $widths -spacing $spacings
 set htree_rule [$block findNonDefaultRule htree]
-foreach layer $ruled_layers {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
+dict for {layer sizes} $expected {
+    set tech_layer [$tech findLayer $layer]
     set layer_rule [$htree_rule getLayerRule $tech_layer]
-    set factor [expr {$layer in $wide ? 2 : 1}]
-    if {$layer_rule eq "NULL" || [$layer_rule getWidth] != $factor * [$tech_layer getWidth]
-        || [$layer_rule getSpacing] != 2 * [$tech_layer getSpacing]} {
-        error "the H-tree's rule is not at $factor times the width and double spacing on $layer"
+    lassign $sizes width spacing
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] * $tech_dbu != $width * $dbu
+        || [$layer_rule getSpacing] * $tech_dbu != $spacing * $dbu} {
+        error "the H-tree's rule on $layer is not $width wide at $spacing spacing (tech units)"
     }
 }
+ewu::say "H-tree rule: widths $widths, spacings $spacings (um)"
 set ruled 0
 foreach inst [$block getInsts] {
     if {![regexp {^clock_(trunk|h\d)} [$inst getName]]} {
@@ -147,7 +163,7 @@ foreach inst [$block getInsts] {
         incr ruled
     }
 }
-ewu::say "H-tree: $ruled nets at double spacing, and double width on M5 and M7"
+ewu::say "H-tree: $ruled nets on the H-tree's rule"
 
 # keep the H-tree from the repairs
 set tree [get_cells clock_*]
@@ -165,6 +181,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+ewu::say "[trim_latency_buffers] branches of the strip's tree moved past a latency buffer"
 
 # Pull the strip's outliers in toward its mean, on the slow corner's arrivals. The tree builder leaves
 # a few registers on upper branches, which get buffers ahead of their clock pins, and a late leaf
@@ -186,7 +204,7 @@ set trimmed 0
 dict for {driver entries} $leaves {
     foreach entry $entries {
         lassign $entry pin arrival
-        for {set count 0} {$arrival < $strip_mean - 40 && $count < 6} {incr count} {
+        for {set count 0} {$arrival < $strip_mean - $ewu::strip_early_limit && $count < 6} {incr count} {
             insert_buffer -buffer_cell $ewu::buffer_cell -load_pins $pin -buffer_name strip_trim_[incr trimmed]
             estimate_parasitics -placement
             set arrival [get_property $pin arrival_max_rise]
@@ -217,6 +235,25 @@ dict for {driver entries} $leaves {
 }
 estimate_parasitics -placement
 ewu::say [format "strip mean %.1f ps: %d trim buffers, %d leaf buffers raised a level" $strip_mean $trimmed $raised]
+
+# Bring every clock pin within the slew target at SS: larger buffers first, then a leaf beside each pin
+# that a long wire still reaches, so that the repairs below see the tree as it will stay.
+estimate_parasitics -placement
+size_clock_drivers
+size_clock_gates
+
+# Sizing drops the estimate of the nets it touches, which would hide their long wires.
+estimate_parasitics -placement
+add_far_leaves
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Move branches past latency buffers again, now that the far clock pins have their leaves.
+ewu::say "[trim_latency_buffers] more branches of the strip's tree moved past a latency buffer"
 
 # Read the constraints again with the tree built, so that the port budgets count from its mean arrival.
 set ::clock_tree_built 1
@@ -266,20 +303,6 @@ if {$delays} {
         if {[string match clock_strip_delay_* [$inst getName]]} {
             $inst setPlacementStatus FIRM
         }
-    }
-}
-# Bring every clock pin within the slew target at SS: larger buffers first, then a leaf beside each pin
-# that a long wire still reaches, so that the repairs below see the tree as it will stay.
-estimate_parasitics -placement
-size_clock_drivers
-
-# Sizing drops the estimate of the nets it touches, which would hide their long wires.
-estimate_parasitics -placement
-add_far_leaves
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[string match clock_* [$inst getName]]} {
-        $inst setPlacementStatus FIRM
     }
 }
 

@@ -21,6 +21,10 @@ namespace eval ewu {
     variable strip_delay_buffer BUFx4_ASAP7_75t_L
     # a clock wire longer than this in um gets a leaf buffer beside its far pin
     variable clock_far_wire 30.0
+    # A strip register earlier than this in ps below the strip's mean gets a buffer ahead of its clock pin.
+    # The tiles' own registers reach 33 ps below their mean (clean_r7), so a strip register earlier than
+    # 30 ps would set the array's earliest arrival.
+    variable strip_early_limit 30
     # clock pin slew at SS, with 15 ps of margin to the sign-off's 60 ps at TT
     variable clock_slew_target 45
     # Slew is repaired to 25% under the limit before routing, since the extracted wires of long and
