@@ -58,7 +58,7 @@ $(eval $(call stage,ewu_tile,place,$(TILE)/place.odb,$(TILE)/pdn.odb $(TILE_SDC)
 $(eval $(call stage,ewu_tile,cts,$(TILE)/cts.odb,$(TILE)/place.odb $(TILE_SDC)))
 $(eval $(call stage,ewu_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb $(TILE_SDC)))
 $(eval $(call stage,ewu_tile,views,$(TILE)/final.odb,$(TILE)/route.odb $(TILE_SDC)))
-$(eval $(call stage,ewu_tile,eco,$(TILE)/eco.odb,$(TILE)/final.odb $(TILE_SDC)))
+$(eval $(call stage,ewu_tile,eco,$(TILE)/eco.odb,$(TILE)/final.odb $(TILE_SDC) flow/ewu_tile/eco_route.tcl))
 $(eval $(call picture,ewu_tile,place))
 $(eval $(call picture,ewu_tile,eco))
 
@@ -95,7 +95,7 @@ $(eval $(call stage,ewu_top,place,$(TOP)/place.odb,$(TOP)/pdn.odb $(TOP_SDC) scr
 $(eval $(call stage,ewu_top,cts,$(TOP)/cts.odb,$(TOP)/place.odb $(TOP_SDC) flow/ewu_top/clock.tcl))
 $(eval $(call stage,ewu_top,route,$(TOP)/route.odb,$(TOP)/cts.odb $(TOP_SDC)))
 $(eval $(call stage,ewu_top,views,$(TOP)/final.odb,$(TOP)/route.odb $(TOP_SDC)))
-$(eval $(call stage,ewu_top,eco,$(TOP)/eco.odb,$(TOP)/final.odb $(TOP_SDC) $(TOP)/reports/strip_offset.txt flow/ewu_top/clock.tcl))
+$(eval $(call stage,ewu_top,eco,$(TOP)/eco.odb,$(TOP)/final.odb $(TOP_SDC) $(TOP)/reports/strip_offset.txt flow/ewu_top/clock.tcl flow/ewu_top/eco_route.tcl))
 $(eval $(call picture,ewu_top,place))
 $(eval $(call picture,ewu_top,eco))
 

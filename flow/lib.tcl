@@ -353,35 +353,67 @@ namespace eval ewu {
         return $dropped
     }
 
-    # Route an ECO. The router can stop on a pin without an access point on a net that was not touched
-    # (DRT-1231), so the wires of every net on that pin's cell are dropped and the route runs again, up to
-    # four times. The error carries only its code, so the pin is read from the stage's log.
-    proc route_eco {stage} {
-        variable level
-        set block [ord::get_db_block]
-        for {set attempt 0} {1} {incr attempt} {
-            if {![catch {detailed_route -output_drc build/$level/reports/${stage}_drc.rpt -verbose 1} message]} {
-                break
-            }
-            set stream [open build/$level/logs/$stage.log]
-            set log [read $stream]
-            close $stream
-            set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log]
-            if {$attempt >= 4 || ![llength $pins]} {
-                error $message
-            }
-            set name [lindex $pins end]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $name]]
-            }
-            if {$inst eq "NULL"} {
-                error $message
-            }
-            drop_wires [list $inst] {SIGNAL CLOCK}
-            say "$stage: routing again without the wires of [$inst getName]"
+    # names of the cells whose pins had no access point (DRT-1231), from a stage's log
+    proc access_failures {log} {
+        set stream [open $log]
+        set names {}
+        foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stream]] {
+            lappend names $name
         }
-        check_markers $stage
+        close $stream
+        return $names
+    }
+
+    # Route an ECO in detail. The router can stop on a pin without an access point on a net that was not
+    # touched (DRT-1231), and reports every such pin of one pass before it stops. The wires of every net on
+    # those pins' cells are then dropped, and of every cell within 2 um of a pin that comes back, and the
+    # stage runs again from the saved database in a new session, because a second detailed_route in one
+    # session keeps the first call's markers and counts them again (tile_r2). The pins are read from the
+    # stage's log. Returns 0 when a new session has finished the stage.
+    proc route_eco {stage script} {
+        variable level
+        set out build/$level
+        set log $out/logs/$stage.log
+        set retry [expr {[info exists ::env(EWU_ECO_RETRY)] ? $::env(EWU_ECO_RETRY) : 0}]
+        set tried [expr {[info exists ::env(EWU_ECO_TRIED)] ? $::env(EWU_ECO_TRIED) : {}}]
+        set seen [llength [access_failures $log]]
+        if {![catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -verbose 1} message]} {
+            check_markers $stage
+            return 1
+        }
+        set failed [lrange [access_failures $log] $seen end]
+        if {$retry >= 4 || ![llength $failed]} {
+            error $message
+        }
+        set block [ord::get_db_block]
+        set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+        set cells {}
+        foreach name $failed {
+            set blocked [$block findInst $name]
+            if {$blocked eq "NULL"} {
+                set blocked [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$blocked eq "NULL"} {
+                error $message
+            }
+            lappend cells $blocked
+            if {[$blocked getName] in $tried} {
+                set box [$blocked getBBox]
+                foreach inst [$block getInsts] {
+                    set other [$inst getBBox]
+                    if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach
+                        && [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+                        lappend cells $inst
+                    }
+                }
+            }
+            lappend tried [$blocked getName]
+        }
+        drop_wires $cells {SIGNAL CLOCK}
+        write_db $out/${stage}_retry.odb
+        say "$stage: routing again in a new session without the wires of [llength $cells] cells at [join $failed {, }]"
+        exec env EWU_ECO_RETRY=[expr {$retry + 1}] EWU_ECO_TRIED=$tried openroad -no_splash -exit $script >@ stdout 2>@ stderr
+        return 0
     }
 
     # Join every cell to the supplies. global_connect passes over dont_touch cells, which the top's H-tree

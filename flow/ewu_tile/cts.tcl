@@ -27,6 +27,27 @@ set ::clock_tree_built 1
 read_sdc $ewu::flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Clock each scan chain's lockup latch from one level above its leaf. The latches drive the tile's scan
+# outputs, so they count among the port registers whose arrival must stay near the mean, and the leaves
+# along the south edge reached them 50.1 ps after that mean, against 50 ps.
+set block [ord::get_db_block]
+set raised 0
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[$clock_pin getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+        continue
+    }
+    set upper [[[$leaf getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr raised
+}
+estimate_parasitics -placement
+ewu::say "$raised lockup latches clocked a level above their leaves"
 ewu::report_stage cts_tree
 ewu::report_clock cts_tree
 

@@ -6,6 +6,15 @@ source flow/ewu_tile/setup.tcl
 set_thread_count $ewu::threads
 set out [ewu::build_dir]
 
+# A retry after DRT-1231 starts from the database that the last session saved.
+if {[info exists ::env(EWU_ECO_RETRY)]} {
+    ewu::open_clocked eco_retry $ewu::flow_sdc
+    ewu::set_parasitics
+    ewu::set_dont_use_cells
+    source flow/ewu_tile/eco_route.tcl
+    exit
+}
+
 # routed tile with its own extraction
 ewu::open_clocked final $ewu::flow_sdc
 ewu::set_parasitics
@@ -37,21 +46,4 @@ set rerouted [ewu::drop_wires $changed SIGNAL]
 ewu::say "eco: $rerouted more nets to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
-# detailed route, again where the router finds a pin without an access point
-ewu::route_eco eco
-
-# fill and join the supplies
-filler_placement $ewu::fill_cells
-global_connect
-
-# Hold the scan enable low again for the report, as in function, which leaves its multicycle nothing to cover.
-set_case_analysis 0 [get_ports {north_bc_in[74]}]
-
-# Write the layout and the database before extraction, which drops the router's patches.
-ewu::write_layout eco
-ewu::save_stage eco
-
-# extract, report and stream out
-ewu::extract eco
-write_sdc -no_timestamp $out/eco.sdc
-ewu::stream eco
+source flow/ewu_tile/eco_route.tcl

@@ -14,6 +14,18 @@ source flow/ewu_top/clock.tcl
 set eco_round [expr {[info exists ::env(EWU_ECO_ROUND)] ? $::env(EWU_ECO_ROUND) : 1}]
 set from [expr {$eco_round == 1 ? "final" : "eco"}]
 set tag [expr {$eco_round == 1 ? "eco" : "eco_round2"}]
+
+# A retry after DRT-1231 starts from the database that the last session saved.
+if {[info exists ::env(EWU_ECO_RETRY)]} {
+    ewu::open_clocked eco_retry $ewu::flow_sdc
+    ewu::set_parasitics
+    ewu::set_dont_use_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    source flow/ewu_top/eco_route.tcl
+    exit
+}
+
 ewu::open_clocked $from $ewu::flow_sdc
 ewu::set_parasitics
 ewu::set_dont_use_cells
@@ -243,102 +255,4 @@ ewu::say "eco: [dict size $kept_nets] nets beside them keep their wires across t
 ewu::say "eco: $cleared signal nets of [dict size $neighbours] cells beside them to route again"
 global_route -end_incremental -guide_file $out/eco.guide
 
-# The router can stop on a pin without an access point on a net that was not touched (DRT-1231). The wires
-# of every net on that pin's cell are dropped and the route runs again. A pin that stays without one is
-# blocked by its neighbours' wires, so the second time the wires on every cell within 2 um go as well.
-# The error carries only its code, so the pin is read from this stage's log.
-# The router reports every such pin of one pass before it stops, so each retry takes all the pins that
-# the last pass named, read from the part of the log after the earlier passes.
-proc access_failures {log} {
-    set stream [open $log]
-    set names {}
-    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stream]] {
-        lappend names $name
-    }
-    close $stream
-    return $names
-}
-set seen [llength [access_failures $out/logs/eco.log]]
-set tried {}
-for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1} message]} {
-        break
-    }
-    set names [access_failures $out/logs/eco.log]
-    set failed [lrange $names $seen end]
-    set seen [llength $names]
-    if {$attempt >= 5 || ![llength $failed]} {
-        error $message
-    }
-    set cells {}
-    foreach name $failed {
-        set blocked [$block findInst $name]
-        if {$blocked eq "NULL"} {
-            set blocked [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$blocked eq "NULL"} {
-            error $message
-        }
-        lappend cells $blocked
-        if {[$blocked getName] in $tried} {
-            set box [$blocked getBBox]
-            set reach [expr {2 * $dbu}]
-            foreach inst [$block getInsts] {
-                set other [$inst getBBox]
-                if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach
-                    && [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
-                    lappend cells $inst
-                }
-            }
-        }
-        lappend tried [$blocked getName]
-    }
-    ewu::drop_wires $cells {SIGNAL CLOCK}
-    ewu::say "eco: routing again without the wires of [llength $cells] cells at [join $failed {, }]"
-}
-ewu::check_markers eco
-
-# Fill after routing, since fillers placed ahead of the router on a routed block leave it too little room.
-filler_placement $ewu::fill_cells
-
-# join every cell to the supplies
-set held [ewu::join_supplies]
-ewu::say "eco: $held dont_touch cells joined to the supplies"
-
-# Write the layout and the database before extraction, which drops the router's patches.
-ewu::write_layout eco
-ewu::save_stage eco
-
-# extract, report and stream out
-ewu::extract eco
-report_strip eco
-clock_pin_slew eco
-write_sdc -no_timestamp $out/eco.sdc
-ewu::stream eco
-
-# start the second round where the first left a timing or electrical miss
-if {$eco_round == 1} {
-    set misses {}
-    foreach corner $ewu::corners {
-        foreach {kind path} {setup max hold min} {
-            set slack [expr {1e12 * [sta::worst_slack_scene $corner $path]}]
-            if {$slack < 0} {
-                lappend misses [format "%s %s %.1f ps" $kind $corner $slack]
-            }
-        }
-    }
-    # Rerouting can also take a long net past the slew limit (8 data pins of the output FIFO at 325.8 ps
-    # against 320 ps in clean_r6's first round), which the second round's repair_design mends.
-    set slews [sta::max_slew_violation_count]
-    set loads [sta::max_capacitance_violation_count]
-    if {$slews > 0} {
-        lappend misses "$slews pins over their slew limit"
-    }
-    if {$loads > 0} {
-        lappend misses "$loads pins over their capacitance limit"
-    }
-    if {[llength $misses]} {
-        ewu::say "eco: [join $misses {, }] left, so a second round starts from this layout"
-        exec env EWU_ECO_ROUND=2 openroad -no_splash -exit flow/ewu_top/eco.tcl >@ stdout 2>@ stderr
-    }
-}
+source flow/ewu_top/eco_route.tcl
