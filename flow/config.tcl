@@ -83,6 +83,9 @@ namespace eval ewu {
     # global-route estimate (clean_r7), and every cell that the ECO changes is routed again.
     variable tile_route_hold_margin 17
     variable tile_route_setup_margin 8
+    # The tile's ECO repairs setup to 3 ps, since the sign-off read a port path 2.4 ps worse than the ECO's
+    # own timing (-1.8 ps against +0.6 ps at SS, tile_r2).
+    variable tile_eco_setup_margin 3
     variable slvt_share 0.28
     variable max_utilization 80
     variable buffer_cell BUFx4_ASAP7_75t_L

@@ -33,7 +33,7 @@ ewu::size_crossing_inputs eco
 ewu::size_wide_drivers eco
 
 # repair what is left
-repair_timing -setup -setup_margin $ewu::setup_margin -max_utilization $ewu::max_utilization
+repair_timing -setup -setup_margin $ewu::tile_eco_setup_margin -max_utilization $ewu::max_utilization
 ewu::repair_tile_hold $ewu::tile_routed_hold_margin
 ewu::report_stage eco_sized
 
