@@ -10,10 +10,13 @@ on the chip, one beside each matrix cluster. The ports and registers are
 given in the Lachute-EWU interface specification, and this guide covers what
 you need to place, supply, clock and time the block.
 
-Both levels are signed off. Every measured figure names its run in the run
-records. The figures of both levels come from run clean_r7, which built both
-from an empty build folder to their ECO layouts and ran their sign-off, the
-project's own checks and the hand-off views on them.
+Both levels are signed off and released (release 1.0, commit 3abbf21). Every
+measured figure names its run in the run records. The figures of both levels
+come from run clean_r7, which built both from an empty build folder to their
+ECO layouts and ran their sign-off, the project's own checks and the hand-off
+views on them. Run clean_r8 rebuilt the same layouts byte for byte in one
+``make signoff`` at 3abbf21, with the same figures, and its ``signoff run
+--release`` passed on both levels.
 
 Outline and pins
 ================
@@ -249,10 +252,10 @@ time with the views:
 Open items
 ==========
 
-Both levels pass their sign-off in clean_r7, and no own check fails. The
-margins that matter when you balance the clock are small: the total
-``core_clk`` skew is 92.1 ps at SS against the specification's 100 ps, and
-the strip's registers are clocked 14.2 ps before row 0's at SS. The top has
-had no release run of the sign-off. The README lists the weaknesses that are
-known, among them the H-tree's double-width wires on M5 and M7, whose widths
-the technology's width tables do not list.
+Both levels pass their sign-off and its release run in clean_r8, and no own
+check fails. The margins that matter when you balance the clock are small:
+the total ``core_clk`` skew is 92.1 ps at SS against the specification's
+100 ps, and the strip's registers are clocked 14.2 ps before row 0's at SS.
+The README lists the weaknesses that are known, among them the H-tree's
+double-width wires on M5 and M7, whose widths the technology's width tables
+do not list.

@@ -291,6 +291,69 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers, DRC pass
      - 3,176.2 own
+   * - `clean_r8 <clean_r8.rst>`_
+     - ewu_tile
+     - ECO (sign-off and release: PASS)
+     - +0.93
+     - 0
+     - +11.3
+     - 0
+     - DRC pass
+     - 3,248.1
+   * - `clean_r8 <clean_r8.rst>`_
+     - ewu_top
+     - ECO (sign-off and release: PASS)
+     - +16.1
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, DRC pass
+     - 3,176.2 own
+   * - `tile_r2 <tile_r2.rst>`_
+     - ewu_tile
+     - route, extracted
+     - -3.9
+     - -5.8
+     - +10.4
+     - 0
+     - 0 router markers
+     - 3,335.2
+   * - `tile_r2 <tile_r2.rst>`_
+     - ewu_tile
+     - ECO (sign-off timing: port skew 50.1 ps over 50)
+     - +0.57
+     - 0
+     - +14.7
+     - 0
+     - 0 router markers
+     - 3,313.6
+   * - `tile_r2 <tile_r2.rst>`_
+     - ewu_tile
+     - ECO, lockups a level up (sign-off timing: setup -1.8)
+     - -1.8
+     - -4.5
+     - +13.8
+     - 0
+     - 0 router markers after a retry in a new session
+     - 3,314.4
+   * - `tile_r2 <tile_r2.rst>`_
+     - ewu_tile
+     - ECO, setup margin 3 ps (sign-off timing: PASS)
+     - +0.075
+     - 0
+     - +13.8
+     - 0
+     - 0 router markers after a retry in a new session
+     - not read
+   * - `top_r8 <top_r8.rst>`_
+     - ewu_top
+     - route, extracted
+     - +10.1
+     - 0
+     - +0.8
+     - 0
+     - 0 router markers
+     - not read
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst

@@ -11,25 +11,28 @@ own 500 MHz clock, and the stream ports.
 
 <img src="runs/ewu_top_eco.png" width="160" alt="routed top: two columns of eight tiles below the control strip"> <img src="runs/ewu_tile_eco.png" width="300" alt="routed tile after its ECO: lane 0 in the west half, lane 1 in the east half">
 
-Both levels are **signed off** in run clean_r7, a `make signoff` from an
-empty build folder, split by stage (runs/clean_r7.rst). `signoff run` ends in
-SIGNOFF PASS on `ewu_tile` and on `ewu_top`, and every own check passes
-(`make check-all`), with the hand-off views written and checked against the
-layout. The tile's layout is byte-identical to clean_r1's, on which `signoff
-run --release` ended in SIGNOFF PASS. The top has had no release run.
-`signoff/pending` is empty. The top's picture is clean_r7's ECO layout, and
-the tile's that of the same layout in clean_r1. RTL is frozen (see the
+Release 1.0 is commit 3abbf21. Both of its levels are **signed off** in run
+clean_r8, one `make signoff` from an empty build folder at that commit
+(runs/clean_r8.rst): `signoff run` ends in SIGNOFF PASS on `ewu_tile` and on
+`ewu_top`, every own check passes (`make check-all`), and the hand-off views
+were written and checked against the layout. `signoff run --release` then
+ended in SIGNOFF PASS on both levels on the same layouts. `signoff/pending` is empty.
+The pictures show the same ECO layouts, drawn in clean_r7 (top) and clean_r1
+(tile), whose layouts clean_r8 rebuilt byte for byte. RTL is frozen (see the
 specification, section Floorplan).
+
+Main has moved on towards release 1.1 (section Release 1.1, in progress).
+Its flow changes have so far run only in development runs, so every figure
+below is release 1.0's.
 
 ## Targets and results
 
 Figures marked *signoff* come from `signoff run` on the level named, and the
-others from the project's own checks (`make check-all`), all in run clean_r7
-(runs/clean_r7.rst), whose parts ran at the commits given in the section
-Release 1.0. Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and
+others from the project's own checks (`make check-all`), all in run clean_r8
+at commit 3abbf21 (runs/clean_r8.rst). Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and
 the specification's uncertainty.
 
-| target | specification | measured in clean_r7 | margin | source |
+| target | specification | measured in clean_r8 | margin | source |
 |---|---|---|---|---|
 | clock, tile | 1.0 GHz | setup +0.93 ps, hold +11.3 ps, both modes and every corner (*signoff*) | | |
 | clock, top | 1.0 GHz | setup +16.1 ps, hold +7.8 ps, both modes and every corner (*signoff*) | | |
@@ -55,26 +58,29 @@ the specification's uncertainty.
 
 ## Release 1.0
 
-Release 1.0 is main at the commit that carries this README. It contains the
-frozen RTL of both levels, the testbenches, the constraints, the flow and its
-ECO stage, the sign-off configurations, the own checks, the proofs, the
-documents (the specification, the interface, the design review and
-`doc/integration.rst` for the engineer who places the engine) and the run
-records. Its figures come from run clean_r7, which ran `make signoff` from an
-empty build and was split by stage: the tile at commit 53c4bf2, the top's
-synthesis to placement at 98f2641, its tree and route at 3ada893, its ECO at
-1f65a66, the tile's sign-off, the own checks and the hand-off views at
-1f65a66, and the top's sign-off at a070fb9, which changed only the Makefile.
-The tile's flow did not change over that span, and the top's stages up to
-placement did not change between 98f2641 and a070fb9 (runs/clean_r7.rst).
+Release 1.0 is commit 3abbf21. It contains the frozen RTL of both levels, the
+testbenches, the constraints, the flow and its ECO stage, the sign-off
+configurations, the own checks, the proofs, the documents (the
+specification, the interface, the design review and `doc/integration.rst`
+for the engineer who places the engine) and the run records. Every figure
+above comes from run clean_r8, which ran `make -j3 signoff` from an empty
+build at that commit and then `signoff run --release` on each level's
+layouts. The top's ECO was killed once by the machine's out-of-memory killer
+while other jobs ran, and `make` was started again in the same folder at the
+same commit, which rebuilt only that stage. Every layout of clean_r8 is
+byte-identical to clean_r7's.
 
-`signoff run signoff/ewu_tile.toml --release` ended in SIGNOFF PASS on the
-tile of clean_r1, whose layout clean_r7 rebuilt byte for byte. The top's
-sign-off ends in SIGNOFF PASS, but no `--release` run has been made on it.
+| level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `ewu_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| `ewu_top` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+
 `make handoff` wrote the hand-off views of both levels (GDS, LEF, Liberty at
 SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each
-mode) into `build/handoff` from clean_r7's layouts, and `make check-views`
-compared the top's Liberty with them. Nothing built is committed.
+mode) into `build/handoff`, and `make check-views` compared the top's Liberty
+with the layout. Nothing built is committed. To rebuild release 1.0, check
+out 3abbf21 and run `make -j3 signoff` from an empty `build/`; it takes about
+four hours on this machine.
 
 ## What is closed and what is open
 
@@ -104,39 +110,59 @@ runs/prove_lza.rst); and the hand-off views with their check.
 
 Open: nothing on the sign-off's pending list, and no own check fails.
 
-Weaknesses found by reasoning or by a probe, each still open:
+Weaknesses of release 1.0, found by reasoning or by a probe:
 
 - The H-tree's rule gives M5 and M7 wires of 0.048 um and 0.064 um, which the
   layers' width tables in the technology LEF do not list (0.024, 0.12, ... on
-  M5; 0.032, 0.16, ... on M7) and which need 0.072 um of spacing by the
-  layers' spacing tables, more than the rule's 0.048 and 0.064 um. The
-  sign-off's DRC passes, the route stage kept 0.072 um, and the ECO no longer
-  reroutes the nets beside the tree, but the router does not see the table's
-  spacing for these wires.
+  M5; 0.032, 0.16, ... on M7), with less spacing than the 0.072 um that the
+  layers' spacing tables ask for such wires. The sign-off's DRC passes and
+  the ECO keeps the wires of the nets beside the tree. Fixed on main.
 - The tile's ECO ends its detailed route with 649 markers by the router's own
-  count, 140 of them shorts (the same in clean_r1). A full `drt::check_drc` of
-  the saved database finds 343 markers and no short, against 300 on the route
-  stage's database, which the router reported clean, and the sign-off's
-  routing, DRC and LVS checks pass. The difference is not explained, and the
-  flow does not stop on a router's markers.
+  count, 140 of them shorts, none of which is in the saved layout: they are
+  the first detailed route's unfinished state, which a second call in the
+  same session after DRT-1231 reports again, and the clock tree rule's
+  spacing to the rails, which a router sees on any routing read back from a
+  database (runs/tile_r2.rst). The sign-off's routing, DRC and LVS pass, but
+  the flow does not stop on a router's markers. Fixed on main.
 - The total skew meets its limit with 7.9 ps, because the strip's own tree
   spreads its registers over about 100 ps (its clock-gated output FIFO head
-  slices come last).
+  slices come last). Fixed on main in a development run.
 - The anticipator proof leaves out a zero sum with the +1 of a subtraction,
   argued by hand, and the window proof repeats four lines of the FMA's glue.
-- The tile's requantizer recognises NaN only in the canonical form that the
-  FMA produces.
+  The tile's requantizer recognises NaN only in the canonical form that the
+  FMA produces. Both cases are proved on main.
 - The timing views carry no OCV derates and single-value arcs at an ideal
   slew, and their clock-tree arcs are not usable (doc/integration.rst).
 - Flat timing in shift mode moves the scan enable's case analysis from the
   port to the scan flops, because OpenSTA passes no clock through a clock gate
   whose test enable is held at 1.
 - The ECO router stops on a pin without an access point (DRT-1231) in some
-  runs (the tile's ECO in clean_r7, once); the stage retries, and each retry
-  reroutes all of the ECO's nets again, 15 to 20 minutes a pass at the top.
-- Under `make -j3`, a rerun of both sign-offs let the top's `levels` check read
-  the tile's report folder while the tile's own run had emptied it; the top's
-  run now waits for the tile's.
+  runs (the tile's ECO, once, in clean_r7 and clean_r8), and the retry
+  reroutes all of the ECO's nets again.
+
+## Release 1.1, in progress
+
+Main carries these changes since 3abbf21, with the RTL, the outline and the
+specification's limits unchanged. None has run in a clean build yet, so
+release 1.1 has no sign-off figures.
+
+| change | development run | seen there |
+|---|---|---|
+| The tile's route stage sizes the crossing inputs and repairs setup (8 ps) and hold (17 ps) before its detailed route; its ECO repairs setup to 3 ps | tile_r2 | the ECO changed 5 to 10 cells, not 1,183, and routed to 0 markers; sign-off timing passed at +0.075 ps setup, +13.8 ps hold |
+| Every detailed route stops the flow when the router ends above 0 markers, with the count by type and layer in the log | tile_r2, top_r8 | route stages and the tile's ECO at 0 |
+| After DRT-1231 the ECO finishes in a new session from the saved database | tile_r2 | retry from 538 to 0 markers on the tile; not yet run at the top |
+| The tile's tree clocks its scan lockup latches a level above their leaves | tile_r2 | port skew 50.1 ps to 18.7 ps at SS |
+| The H-tree's rule takes its M5 and M7 widths from the width tables (0.12 and 0.16 um) at the tables' 0.072 um spacing | top_r8 | route at 0 markers, H-tree arrival at the tiles within 9.5 ps at SS (15.4 ps) |
+| The strip's tree moves branches past over-long latency buffers, sizes weak clock gates and pulls registers more than 30 ps early | top_r8 | flat skew 62.4 ps at SS before the ECO (91.3 ps at the same stage of release 1.0) |
+| Proofs on the whole FMA that no zero total takes the +1 and that every NaN is 0x7FC00000, and the tile bench's NaN check at every FMA output and requantizer input | runs/prove_lza.rst, runs/bench_r5.rst | `make prove`, `make prove-selftest` and `tests/unit/tile/run.sh --nan-fault` as expected |
+
+Open for release 1.1: one `make signoff` from an empty build at one commit,
+`--release` on both levels, and the specification's clock figures and
+`doc/integration.rst` from that run. The last tile development layout
+passed the sign-off's timing group with only 0.075 ps of setup at SS
+(tile_r2), and the top has not yet been built from the new tile views. The two proofs on the
+whole FMA hold its clock gates open on a cell model without its latch and
+rest on z3 alone, because ABC's pdr timed out after 20 minutes.
 
 ## Using the repository
 
@@ -171,8 +197,8 @@ Other targets: `make LEVEL-STAGE` for `ewu_tile` and `ewu_top` (`-synth`,
 `-floorplan`, `-place`, `-cts`, `-route`, `-finish`, `-eco`; the tile also has
 `-abstract`), `make early`, `make test`, `make bumps` (the top's bump feed
 points, written into `signoff/ewu_top.bumps.toml`), `make handoff`,
-`make check-views`, and `make prove` (the FMA's anticipator bound in SBY,
-outside CI; `make prove-selftest` shows it failing on a planted fault).
+`make check-views`, and `make prove` (the FMA's proofs in SBY, about seven minutes, outside CI;
+`make prove-selftest` shows each failing on a planted fault).
 `scripts/ir_bands.py` gives each rail's worst drop per 10 um band from a
 sign-off run's IR report.
 
