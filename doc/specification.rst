@@ -681,9 +681,13 @@ the columns, 2.5 um beside the H-tree's own line, to the root in the middle
 of the column; the H-tree's nodes sit on the channel's centre line, and each
 tile has a leaf buffer in the row channel right over its clock pin. The nets
 that drive only buffers are routed on the clock layers (M4 to M7); those of
-the trunk and of the H-tree in the column channel at double width and
-spacing, and those out to the leaves, and the leaves' own short nets, at the
-default rule. The strip's registers hang on a branch tapped near the
+the trunk and of the H-tree in the column channel under a rule of their own,
+and those out to the leaves, and the leaves' own short nets, at the default
+rule. The rule takes its M5 and M7 widths from the layers' width tables in
+the technology LEF, the first listed width above the minimum (0.12 um on M5,
+0.16 um on M7), at the spacing that the layers' spacing tables ask for that
+width (0.072 um), and keeps the default width at double spacing on M4 and
+M6. The strip's registers hang on a branch tapped near the
 leaf of row 0. The tree stage chooses the tap and delays it against row 0 as
 the tile's timing view places it, counting the view's longest clock tree path
 because the H-tree drives the tile's clock pin with a slower edge than the view
@@ -691,7 +695,14 @@ assumes. The ECO stage then sets the tap's final delay from flat timing of the
 routed top and the routed tile at SS and FF, adding delay buffers while the
 larger of the two offsets shrinks.
 
-The strip's leaf clusters hold at most 10 sinks within 15 um. After the tree,
+The strip's leaf clusters hold at most 10 sinks within 15 um. The tree
+builder balances the strip's small clock-gated branches against its wide ones
+with chains of latency buffers, which overshoot; so after the tree each branch
+below a latency buffer is moved above it where that brings its registers
+nearer to the strip's mean arrival at SS without taking any of them more than
+30 ps early, a clock gate whose loads see more than 45 ps of slew is sized a
+step up, and a strip register still more than 30 ps before the strip's mean
+gets a buffer ahead of its clock pin. After the tree,
 every clock buffer that drives a register's clock pin beyond 45 ps at SS is
 sized up, and a register that a long wire still reaches gets a leaf buffer of
 its own, before the timing repairs. The ECO sizes buffers again on the
@@ -818,7 +829,11 @@ Each tile carries four chains. They enter at ``north_scan_in``, leave at
 ``south_scan_ret_in`` to ``north_scan_ret_out`` feedthroughs. In row 7 the
 scan outputs loop back into the return inputs. A column chain is planned at
 about 4,600 flops. A lockup latch sits at each tile's scan output, because
-neighbouring tiles hang on different leaves of the tree.
+neighbouring tiles hang on different leaves of the tree. Inside the tile the
+lockup latches are clocked from the input net of their leaf buffer, a level
+above it: they drive the tile's scan outputs, so their arrival counts in the
+tile's port skew, and the leaves along the south edge reached them 50.1 ps
+after the tile's mean arrival, against the sign-off's 50 ps.
 
 The clock gates come from the clock gate wrapper, with ``scan_en`` on their
 test enable. There is one for each pipeline stage's valid and one for each

@@ -102,6 +102,27 @@ buffer (about 16 ps) to meet row 0, which would leave it within about 75 ps.
 The worst clock pin slew at TT rose by 1.9 ps on the same output FIFO
 register, still 12 ps under the sign-off's 60 ps.
 
-Not run: the ECO, sign-off, and the own checks on this layout; the top's
-retry of its ECO route in a new session (tile_r2 ran the tile's). These are
-for the clean run of release 1.1.
+The ECO on this layout
+======================
+
+The ECO then ran on this layout with the flow of commit 328e08a, at 4 threads
+in place of 8 (beside the release 1.1 clean run), so its layout is not the one
+that 8 threads give. It left the strip's tap as it was (flat offset -14.7 ps
+at SS, +2.5 ps at FF with no delay buffer), sized one clock buffer and
+changed 234 cells. Its first detailed route stopped on DRT-1231 at
+``col_op[356]$_DFF_P_/SI``; the ECO saved its database and routed again in a
+new session, which ended at 0 router markers. This is the first run of the
+top's retry in a new session. Flat figures of the ECO layout
+(``scripts/clock_report.tcl``):
+
+.. code-block:: text
+
+    ss core_clk registers: 46475, insertion 432.2 to 495.0 ps, skew 62.8 ps
+    ss clock pin slew: worst 45.6 ps at m_axis_tdata[243]$_DFF_P_/CLK
+    tt core_clk registers: 46475, insertion 345.2 to 398.4 ps, skew 53.2 ps
+    tt clock pin slew: worst 44.4 ps at m_axis_tdata[243]$_DFF_P_/CLK
+
+The flow's timing after the ECO: setup +12.1 ps at SS, hold +9.3 ps at FF.
+The ECO took 1 h 50 min at 4 threads beside the clean run. Not run:
+sign-off and the own checks on this layout; those are for the clean run of
+release 1.1.
