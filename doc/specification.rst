@@ -297,7 +297,8 @@ is about 10,000 cells.
      - 350,093 cells
    * - whole engine, placed
      - 396,000 cells
-     - 396,675 cells (16 x 23,443 and 21,587)
+     - 396,675 cells (16 x 23,443 and 21,587) in clean_r7 (release 1.0);
+       408,204 cells (16 x 24,176 and 21,388) in clean_r9 (release 1.1)
    * - whole engine, logic cells (sign-off's ``all_levels_cells``)
      - not planned
      - 323,002 cells
@@ -310,7 +311,12 @@ the scan flops, the clock trees, hold buffers and repairs, port buffers, taps
 and the top's own cells to the synthesized netlists. Synthesized, the engine
 with LANES = 2 has 350,093 cells (16 x 21,121 and 12,157), and the sign-off's
 count of logic cells, which leaves out buffers, inverters and ties, is
-323,002. The size is therefore stated as about 396,000 placed cells.
+323,002. The size is therefore stated as about 396,000 placed cells. Release
+1.1 places 3% more (408,204 in clean_r9): the tile's route stage now repairs
+setup and hold to the ECO's margins before its detailed route, so that the
+ECO changes only a few cells, and this leaves 733 more cells in each tile
+than release 1.0's ECO did. The synthesized and logic cell counts are
+unchanged.
 
 The tile's four units add up to about 17,800 cells for two lanes. The chain
 stage, the settings register, the feedthrough repeaters and the clock gates
@@ -714,42 +720,50 @@ extracted wires. The sign-off's limit is 60 ps at TT.
    * - figure, at SS
      - budget
      - measured (clean_r1)
-     - measured (clean_r7)
+     - measured (clean_r7, release 1.0)
+     - measured (clean_r9, release 1.1)
      - specification's limit
    * - H-tree, clock pin to tile clock pin
      - 340 ps
      - 322 to 327 ps in rows 4 to 7, 362 to 366 ps in rows 0 to 3
      - 259.1 to 275.1 ps
+     - 248.2 to 262.4 ps
      - none
    * - tile's own tree, clock pin to latest register
      - 255 ps
      - 254 ps in flat timing (mean 224 ps)
      - the same tile
+     - 238.6 ps in flat timing (mean 218.7 ps)
      - none
    * - insertion delay, total
      - 595 ps
      - 501.8 to 619.6 ps
      - 421.4 to 513.5 ps
+     - 435.1 to 525.5 ps
      - 595 ps
    * - skew inside a tile
      - 80 ps
      - 79 ps
      - the same tile
+     - 51.3 ps
      - none
    * - spread of the H-tree over the rows
      - 20 ps
      - 44 ps
      - 16 ps
+     - 14.2 ps
      - none
    * - strip to row 0, mean arrivals
      - 40 ps
      - 3.6 ps
      - -14.2 ps
+     - +7.4 ps
      - none
    * - skew across all tiles and the top
      - 100 ps
      - 117.8 ps
      - 92.1 ps
+     - 90.3 ps
      - 100 ps
 
 The plan's budgets (300 ps for the top, 150 ps for the tile and 40 ps of skew)
@@ -761,13 +775,17 @@ budget in rows 0 to 3, where its trunk shared the tracks of the wires that feed
 them. With the trunk beside the tree, the column channel's H-tree nets at
 double spacing (and double width on M5 and M7), and a leaf for each tile, the
 H-tree reaches every tile's pin within 9 ps in clean_r6 and 16 ps in
-clean_r7, on its ECO layout. The strip's own tree still spreads its registers
-over about 100 ps (410 to 519 ps at SS in clean_r6; the output FIFO's
-clock-gated head slices come last, at about 509 ps in top_r7), which these
-budgets do not carry. Its spread lies around the tiles', and the total skew
-meets its limit with 7.9 ps to spare in clean_r7 (7.4 ps in clean_r6), and the
-insertion with 81.5 ps. At FF every figure is within its limit (clean_r7:
-insertion 297.3 to 356.5 ps, skew 59.2 ps).
+clean_r7, on its ECO layout. In release 1.1 (clean_r9) the tile's lockup
+latches, which were its latest clock pins, hang a level higher in its tree,
+and the tile's own skew is 51.3 ps; and the H-tree's rule takes its widths from the layer tables, with
+the H-tree within 14.2 ps over the tiles. The strip's own tree spreads its
+registers over 73.8 ps before the ECO (424.8 to 498.6 ps at SS), within the
+tiles' 435.2 to 501.0 ps but for its first 10 ps; the ECO then delayed the
+strip's tap by one buffer to bring the strip's mean nearer to row 0's, which
+moved the output FIFO's clock-gated head slices last (525.5 ps), so the
+total skew meets its limit with 9.7 ps to spare and the insertion with
+69.5 ps. At FF every figure is within its limit (clean_r9: insertion 297.8
+to 375.4 ps, skew 77.5 ps; clean_r7: 297.3 to 356.5 ps, 59.2 ps).
 
 ``fabric_clk`` has a small tree of its own in the west end of the strip. In
 scan shift every clock runs at 100 MHz.

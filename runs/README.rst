@@ -354,6 +354,33 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers
      - not read
+   * - `top_r8 <top_r8.rst>`_
+     - ewu_top
+     - ECO at 4 threads, retry in a new session after DRT-1231
+     - +12.1
+     - 0
+     - +9.3
+     - 0
+     - 0 router markers
+     - not read
+   * - `clean_r9 <clean_r9.rst>`_
+     - ewu_tile
+     - ECO (sign-off and release: PASS)
+     - +0.075
+     - 0
+     - +13.8
+     - 0
+     - 0 router markers, DRC pass
+     - 3,314.4
+   * - `clean_r9 <clean_r9.rst>`_
+     - ewu_top
+     - ECO (sign-off: PASS)
+     - +7.8
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, DRC pass
+     - 3,160.4 own
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst

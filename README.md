@@ -11,158 +11,138 @@ own 500 MHz clock, and the stream ports.
 
 <img src="runs/ewu_top_eco.png" width="160" alt="routed top: two columns of eight tiles below the control strip"> <img src="runs/ewu_tile_eco.png" width="300" alt="routed tile after its ECO: lane 0 in the west half, lane 1 in the east half">
 
-Release 1.0 is commit 3abbf21. Both of its levels are **signed off** in run
-clean_r8, one `make signoff` from an empty build folder at that commit
-(runs/clean_r8.rst): `signoff run` ends in SIGNOFF PASS on `ewu_tile` and on
-`ewu_top`, every own check passes (`make check-all`), and the hand-off views
-were written and checked against the layout. `signoff run --release` then
-ended in SIGNOFF PASS on both levels on the same layouts. `signoff/pending` is empty.
-The pictures show the same ECO layouts, drawn in clean_r7 (top) and clean_r1
-(tile), whose layouts clean_r8 rebuilt byte for byte. RTL is frozen (see the
-specification, section Floorplan).
-
-Main has moved on towards release 1.1 (section Release 1.1, in progress).
-Its flow changes have so far run only in development runs, so every figure
-below is release 1.0's.
+Release 1.1 is commit 328e08a. Both of its levels are **signed off** in run
+clean_r9, one `make -j3 signoff` from an empty build folder at that commit
+(runs/clean_r9.rst): `signoff run` ends in SIGNOFF PASS on `ewu_tile` and on
+`ewu_top`, every own check passes (`make check-all`), and the 27 hand-off
+views were written and checked against the layout (`make check-views`).
+`signoff run --release` then ended in SIGNOFF PASS on `ewu_tile`; on `ewu_top`
+it had not finished when this README was written. `signoff/pending` is empty. The pictures show clean_r9's
+ECO layouts. RTL is frozen (see the specification, section Floorplan).
+Release 1.0 (commit 3abbf21, run clean_r8) stays buildable from its own
+commit. The later commits on main change only documents and run records.
 
 ## Targets and results
 
 Figures marked *signoff* come from `signoff run` on the level named, and the
-others from the project's own checks (`make check-all`), all in run clean_r8
-at commit 3abbf21 (runs/clean_r8.rst). Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and
-the specification's uncertainty.
+others from the project's own checks (`make check-all`), all in run clean_r9
+at commit 328e08a (runs/clean_r9.rst). Setup is at SS (0.63 V, 100 C) and hold
+at FF, with 5% OCV and the specification's uncertainty.
 
-| target | specification | measured in clean_r8 | margin | source |
+| target | specification | measured in clean_r9 | margin | source |
 |---|---|---|---|---|
-| clock, tile | 1.0 GHz | setup +0.93 ps, hold +11.3 ps, both modes and every corner (*signoff*) | | |
-| clock, top | 1.0 GHz | setup +16.1 ps, hold +7.8 ps, both modes and every corner (*signoff*) | | |
+| clock, tile | 1.0 GHz | setup +0.075 ps, hold +13.8 ps, both modes and every corner (*signoff*) | | |
+| clock, top | 1.0 GHz | setup +7.8 ps, hold +7.8 ps, both modes and every corner (*signoff*) | | |
 | throughput | 32 elements/ns | 32 (`bench_elements_per_ns`, *signoff*) | | top-level testbench, workload run |
 | latency | ≤ 45 cycles | 22 (`bench_latency_cycles`, *signoff*) | 23 cycles | top-level testbench, workload run |
-| engine size | about 396,000 cells | 396,675 placed (16 × 23,443 + 21,587), 323,002 logic cells (*signoff*, `all_levels_cells`) | | specification, section Size |
+| engine size | about 396,000 cells | 408,204 placed (16 × 24,176 + 21,388), 323,002 logic cells (*signoff*, `all_levels_cells`) | | specification, section Size |
 | tile outline | about 3:2 at 52% | 90.288 × 61.020 um, 52.0% | | `make check-utilization` |
-| clock insertion | ≤ 595 ps | 421.4 to 513.5 ps at SS, 297.3 to 356.5 ps at FF, flat over every register | 81.5 ps | `make check-clock` |
-| clock skew | ≤ 100 ps over tiles and top | 92.1 ps at SS, 59.2 ps at FF | 7.9 ps | `make check-clock` |
-| strip to row 0 | ≤ 40 ps | -14.2 ps at SS, -0.3 ps at FF | 25.8 ps | `make check-clock` |
-| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 21.3 ps, top 45.2 ps (*signoff*) | 14.8 ps | |
+| clock insertion | ≤ 595 ps | 435.1 to 525.5 ps at SS, 297.8 to 375.4 ps at FF, flat over every register | 69.5 ps | `make check-clock` |
+| clock skew | ≤ 100 ps over tiles and top | 90.3 ps at SS, 77.5 ps at FF | 9.7 ps | `make check-clock` |
+| strip to row 0 | ≤ 40 ps | +7.4 ps at SS, +13.7 ps at FF | 26.3 ps | `make check-clock` |
+| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 32.7 ps, top 39.6 ps (*signoff*) | 20.4 ps | |
+| port skew | ≤ 50 ps (sign-off) | tile 18.6 ps, top 40.5 ps at SS (*signoff*) | 9.5 ps | |
 | SLVT share | ≤ 28% | tile 3.5%, top 3.8% | | `make check-slvt` |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.22%, top 1.33% (9.3 mV on VSS, 7.9 mV on VDD) (*signoff*) | 0.17 points | |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.24%, top 1.35% (9.4 mV on VSS, 7.7 mV on VDD) (*signoff*) | 0.15 points | |
 | DRC, LVS | no error beyond a stock block's | both levels pass (*signoff*) | | |
-| slew | ≤ 320 ps on every pin (sign-off) | worst 270.8 ps at SS on the top (*signoff*) | 49.2 ps | |
-| flat timing | every path of every group at SS and FF, both modes | all pass: worst boundary setup +25.4 ps at SS (chain hop), worst hold inside a tile +12.5 ps and inside the top +7.8 ps at FF | | `make check-flat-timing` |
+| router markers | 0 after every detailed route | 0 at the end of both levels' route stage and ECO | | the flow stops above 0 |
+| slew | ≤ 320 ps on every pin (sign-off) | worst 270.5 ps at SS on the top (*signoff*) | 49.5 ps | |
+| flat timing | every path of every group at SS and FF, both modes | all pass: worst boundary setup +11.3 ps at SS (chain hop), worst hold inside a tile +14.1 ps and inside the top +7.8 ps at FF | | `make check-flat-timing` |
 | scan | 11 chains, every flop but the synchronizer stages that the specification exempts | all 11 chains shift in simulation | | `make check-scan-shift`, `make check-floorplan` |
 | reset | no control output unknown after reset | none unknown (Icarus, four-state) | | `make check-reset-x` |
 | mutants | 85% of 30, 70% of 20 in control, counted at release by each level's own bench | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (*signoff*) | | runs/bench_r4.rst |
 | coverage | 90% lines and branches | tile 100% and 100%, top 99.6% and 99.3% (*signoff*) | | |
-| power | | 188.3 mW for the engine at TT, 10.93 mW a tile (*signoff*) | | |
-| hand-off views | Liberty at each corner against the layout | within 0.03 ps at SS, TT and FF in both modes | | `make check-views` |
+| power | | 190.8 mW for the engine at TT, 11.10 mW a tile (*signoff*) | | |
+| hand-off views | Liberty at each corner against the layout | within 0.02 ps at SS, TT and FF in both modes | | `make check-views` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3abbf21. It contains the frozen RTL of both levels, the
-testbenches, the constraints, the flow and its ECO stage, the sign-off
-configurations, the own checks, the proofs, the documents (the
-specification, the interface, the design review and `doc/integration.rst`
-for the engineer who places the engine) and the run records. Every figure
-above comes from run clean_r8, which ran `make -j3 signoff` from an empty
-build at that commit and then `signoff run --release` on each level's
-layouts. The top's ECO was killed once by the machine's out-of-memory killer
-while other jobs ran, and `make` was started again in the same folder at the
-same commit, which rebuilt only that stage. Every layout of clean_r8 is
-byte-identical to clean_r7's.
+Release 1.1 is commit 328e08a. It changes the flow, not the RTL, the outline,
+the pins or any limit of the specification. Every figure in the table below
+comes from run clean_r9 at that commit, against release 1.0's run clean_r8
+(byte-identical to clean_r7) at 3abbf21. clean_r9 ran `make -j3 signoff` from
+an empty build in 3 h 40 min with `SIGNOFF_RECORD=--record`, since the
+figures change, so `runs/signoff.csv` holds clean_r9's figures; then `signoff
+run --release` on each level from the same build.
 
 | level | `signoff run` | `signoff run --release` |
 |---|---|---|
-| `ewu_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| `ewu_top` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `ewu_tile` | SIGNOFF PASS, 27 checks (the record check not applicable under `--record`) | SIGNOFF PASS, 28 checks |
+| `ewu_top` | SIGNOFF PASS, 29 checks (the record check not applicable under `--record`) | not finished |
 
-`make handoff` wrote the hand-off views of both levels (GDS, LEF, Liberty at
-SS, TT and FF, netlists with and without supplies, SPEF and the SDC of each
-mode) into `build/handoff`, and `make check-views` compared the top's Liberty
-with the layout. Nothing built is committed. To rebuild release 1.0, check
-out 3abbf21 and run `make -j3 signoff` from an empty `build/`; it takes about
-four hours on this machine.
+| change | release 1.0 (clean_r8) | release 1.1 (clean_r9) |
+|---|---|---|
+| The tile's route stage sizes the crossing inputs and repairs setup (8 ps) and hold (17 ps) before its detailed route; its ECO repairs setup to 3 ps | the ECO changed 1,183 cells and its router ended at 649 markers (runs/tile_r2.rst) | the ECO changes 8 cells and its router ends at 0 |
+| After DRT-1231 the ECO saves its database and routes again in a new session | a second call in the same session reported the first call's markers again | the tile's ECO stopped on DRT-1231 once and its new session ended at 0 markers in 8 passes; the top's retry ran in a development run (top_r8: 0 markers) and was not needed in clean_r9 |
+| Every detailed route of both levels stops the flow above 0 router markers, with the count by type and layer in its log | the flow did not stop on the router's count | 0 at the end of all four detailed routes |
+| The tile's tree clocks its scan lockup latches a level above their leaves | tile port skew 49.4 ps, tile clock skew 79.2 ps at SS | 18.6 ps and 51.3 ps |
+| The H-tree's rule takes its M5 and M7 widths from the LEF width tables (0.12 and 0.16 um) at the spacing tables' 0.072 um | 0.048 and 0.064 um, not listed in the tables | within the tables; top route and ECO at 0 markers; H-tree arrival at the tiles 248.2 to 262.4 ps at SS |
+| The strip's tree moves branches past over-long latency buffers, sizes weak clock gates and pulls registers more than 30 ps early | strip's registers 421.4 to 513.5 ps at SS | 424.8 to 498.6 ps before the ECO; the ECO's tap delay then moved them to 451.8 to 525.5 ps (see below) |
+| Proofs on the whole FMA that no zero total takes the +1 and that every NaN is 0x7FC00000; the tile bench checks the NaN encoding at every FMA output and requantizer input | argued by hand | `make prove`, `make prove-selftest` and `tests/unit/tile/run.sh --nan-fault` as expected (runs/prove_lza.rst, runs/bench_r5.rst) |
+
+The aim for the total skew was 85 ps or less at SS, and clean_r9 reached
+90.3 ps (release 1.0: 92.1 ps). The strip's tree came out of the tree stage
+within the tiles' arrivals but for its first 10 ps, which alone would give
+about 76 ps; the ECO then delayed the strip's tap by one buffer, because its
+only rule was to bring the strip's mean nearest to row 0's at the worse
+corner (19.7 ps at SS before, 13.3 ps at FF after), and this put the output
+FIFO's clock-gated head slices last, 24.5 ps after the tiles' latest
+register. Release 1.1 keeps this layout, which signs off with the smaller
+skew of the two releases; the cause and the figures are in
+runs/clean_r9.rst.
+
+## Release 1.0
+
+Release 1.0 is commit 3abbf21, signed off in run clean_r8: `make -j3
+signoff` from an empty build at that commit, SIGNOFF PASS on both levels
+(tile 28 checks, top 30) and `signoff run --release` PASS on both, `make
+check-all` PASS and 27 hand-off views checked (runs/clean_r8.rst). Its
+figures are in clean_r8's record and in the first column of the table
+above. To rebuild it, check out 3abbf21 and run `make -j3 signoff` from an
+empty `build/`; it takes about four hours on this machine.
 
 ## What is closed and what is open
 
-Closed in this release: the VSS drop in the channel above row 0 (the rail on
-each channel's edge row has its vias, and the power grid stage checks every
-rail by query, runs/top_r5.rst); clock slew at TT on the north skids
-(clusters of 10 sinks within 15 um), on chain 9's lockup latch (far clock pins
-found before any leaf is added), on the tiles' clock pins (a leaf for each
-tile over its pin) and on an output FIFO register 67 um from its driver (a
-leaf for every clock pin beyond 60 um, runs/top_r7.rst); the flat clock
-insertion and skew (the trunk runs beside the H-tree, the H-tree's nets in the
-column channel at double spacing and, on M5 and M7, double width, and each
-tile has its own leaf; runs/clean_r3.rst to clean_r6.rst); the strip's offset
-from row 0 (set in the ECO stage from flat timing at SS and FF); setup on
-`m_axis_tready`; one ECO stage at the top, since the flow constraints time the
-scan inputs at the shift rate; slew on every pin, repaired 25% under the limit
-before routing, since the extracted wires of long nets ran up to 24% slower
-than the estimate (107 pins over in clean_r6's routed layout, none in
-clean_r7's); a routing spacing fault that the ECO made beside the H-tree's
-double-width trunk (the ECO keeps the wires of nets that reach across the
-ruled H-tree nets, runs/clean_r7.rst); flat timing of every path group in both
-modes; the repeated route, views and ECO steps as procedures of the flow
-library; the tile's own testbench as its sign-off bench; the reset
-synchronizers' second flops stated as a scan exception; the FMA's
-anticipator bound proved on the full 79-bit sum (`make prove`,
-runs/prove_lza.rst); and the hand-off views with their check.
+Closed in release 1.1: the tile's ECO route at 0 router markers and its
+cause (runs/tile_r2.rst); a stop of the flow on any detailed route above 0
+markers; the ECO's route after DRT-1231 in a new session; the H-tree's rule
+within the technology LEF's width and spacing tables; the
+proofs of the FMA's zero total with the +1 and of its NaN encoding.
+Closed in release 1.0 and kept: the top's power grid over every channel, the
+clock slew at TT, the strip's offset from row 0, flat timing of every path
+group in both modes, one ECO stage at each level, the repeated flow steps as
+procedures, the tile's own testbench as its sign-off bench, the reset
+synchronizers' scan exception, and the hand-off views with their check
+(runs/clean_r1.rst to runs/clean_r8.rst).
 
 Open: nothing on the sign-off's pending list, and no own check fails.
+The top's `--release` run has not finished.
 
-Weaknesses of release 1.0, found by reasoning or by a probe:
+Weaknesses of release 1.1, found by reasoning or by a probe:
 
-- The H-tree's rule gives M5 and M7 wires of 0.048 um and 0.064 um, which the
-  layers' width tables in the technology LEF do not list (0.024, 0.12, ... on
-  M5; 0.032, 0.16, ... on M7), with less spacing than the 0.072 um that the
-  layers' spacing tables ask for such wires. The sign-off's DRC passes and
-  the ECO keeps the wires of the nets beside the tree. Fixed on main.
-- The tile's ECO ends its detailed route with 649 markers by the router's own
-  count, 140 of them shorts, none of which is in the saved layout: they are
-  the first detailed route's unfinished state, which a second call in the
-  same session after DRT-1231 reports again, and the clock tree rule's
-  spacing to the rails, which a router sees on any routing read back from a
-  database (runs/tile_r2.rst). The sign-off's routing, DRC and LVS pass, but
-  the flow does not stop on a router's markers. Fixed on main.
-- The total skew meets its limit with 7.9 ps, because the strip's own tree
-  spreads its registers over about 100 ps (its clock-gated output FIFO head
-  slices come last). Fixed on main in a development run.
-- The anticipator proof leaves out a zero sum with the +1 of a subtraction,
-  argued by hand, and the window proof repeats four lines of the FMA's glue.
-  The tile's requantizer recognises NaN only in the canonical form that the
-  FMA produces. Both cases are proved on main.
+- The total skew is 90.3 ps at SS, 9.7 ps under the specification's limit,
+  and 77.5 ps at FF (59.2 ps in release 1.0), because the ECO's tap delay
+  moved the strip's registers after the tiles' (see Release 1.1).
+- The tile keeps only 0.075 ps of setup at SS in its sign-off, on an output
+  port path from `u_chain.chain_valid`, which the sign-off reads 2.4 ps worse
+  than the flow's own timing (runs/tile_r2.rst). Flat timing of the whole
+  engine gives the worst path across a tile's boundary +11.3 ps.
+- The tile's ECO stops on DRT-1231 at `alpha[23]$_DFF_P_/SI` in every run
+  since clean_r7, even with 5 changed cells, and then routes again in a new
+  session. The session that stopped keeps its memory while the new one runs
+  (about 9 GB each for the tile, 10 GB for the top).
+- The H-tree reaches the tiles within 14.2 ps at SS, not the 9.5 ps of the
+  development run top_r8, which kept release 1.0's top placement; rows 0
+  and 1 of column 0 come last.
+- The release places 3% more cells than the specification's 396,000 (the
+  tile's route stage repairs to the ECO's margins before routing).
+- The two proofs on the whole FMA rest on z3 alone (ABC's pdr timed out after
+  20 minutes) and hold the clock gates open on a cell model without its latch.
 - The timing views carry no OCV derates and single-value arcs at an ideal
   slew, and their clock-tree arcs are not usable (doc/integration.rst).
 - Flat timing in shift mode moves the scan enable's case analysis from the
   port to the scan flops, because OpenSTA passes no clock through a clock gate
   whose test enable is held at 1.
-- The ECO router stops on a pin without an access point (DRT-1231) in some
-  runs (the tile's ECO, once, in clean_r7 and clean_r8), and the retry
-  reroutes all of the ECO's nets again.
-
-## Release 1.1, in progress
-
-Main carries these changes since 3abbf21, with the RTL, the outline and the
-specification's limits unchanged. None has run in a clean build yet, so
-release 1.1 has no sign-off figures.
-
-| change | development run | seen there |
-|---|---|---|
-| The tile's route stage sizes the crossing inputs and repairs setup (8 ps) and hold (17 ps) before its detailed route; its ECO repairs setup to 3 ps | tile_r2 | the ECO changed 5 to 10 cells, not 1,183, and routed to 0 markers; sign-off timing passed at +0.075 ps setup, +13.8 ps hold |
-| Every detailed route stops the flow when the router ends above 0 markers, with the count by type and layer in the log | tile_r2, top_r8 | route stages and the tile's ECO at 0 |
-| After DRT-1231 the ECO finishes in a new session from the saved database | tile_r2 | retry from 538 to 0 markers on the tile; not yet run at the top |
-| The tile's tree clocks its scan lockup latches a level above their leaves | tile_r2 | port skew 50.1 ps to 18.7 ps at SS |
-| The H-tree's rule takes its M5 and M7 widths from the width tables (0.12 and 0.16 um) at the tables' 0.072 um spacing | top_r8 | route at 0 markers, H-tree arrival at the tiles within 9.5 ps at SS (15.4 ps) |
-| The strip's tree moves branches past over-long latency buffers, sizes weak clock gates and pulls registers more than 30 ps early | top_r8 | flat skew 62.4 ps at SS before the ECO (91.3 ps at the same stage of release 1.0) |
-| Proofs on the whole FMA that no zero total takes the +1 and that every NaN is 0x7FC00000, and the tile bench's NaN check at every FMA output and requantizer input | runs/prove_lza.rst, runs/bench_r5.rst | `make prove`, `make prove-selftest` and `tests/unit/tile/run.sh --nan-fault` as expected |
-
-Open for release 1.1: one `make signoff` from an empty build at one commit,
-`--release` on both levels, and the specification's clock figures and
-`doc/integration.rst` from that run. The last tile development layout
-passed the sign-off's timing group with only 0.075 ps of setup at SS
-(tile_r2), and the top has not yet been built from the new tile views. The two proofs on the
-whole FMA hold its clock gates open on a cell model without its latch and
-rest on z3 alone, because ABC's pdr timed out after 20 minutes.
 
 ## Using the repository
 
@@ -190,7 +170,7 @@ check-views`), and fails at the end if any part failed. With `make -j3` the
 tile's sign-off runs while the top is built, and the own checks beside the
 top's sign-off. `SIGNOFF_RECORD=--record` writes the figures into
 `runs/signoff.csv`. From an empty build it takes about four hours
-on this machine. A stage is rebuilt when the content of its inputs changes;
+on this machine (3 h 40 min in clean_r9). A stage is rebuilt when the content of its inputs changes;
 runs use 8 threads, and the flow repeats exactly at that count.
 
 Other targets: `make LEVEL-STAGE` for `ewu_tile` and `ewu_top` (`-synth`,
