@@ -95,7 +95,8 @@ are runs of ``tb/ewu_tb.sv``.
        strip into row 0). The strip-to-row-0 skew was -19.5 ps at FF but
        -45.4 ps at SS against the 40 ps budget there. The ECO stage now sets
        the strip's tap from flat timing at both corners, and in clean_r7 the
-       skew is -14.2 ps at SS and -0.3 ps at FF, so the finding is closed
+       skew is -14.2 ps at SS and -0.3 ps at FF (release 1.1, clean_r9:
+       +7.4 ps at SS and +13.7 ps at FF), so the finding is closed
    * - R6
      - A elements 0x38 at scale 0x00 (2^-127) times B elements 0x38 at scale
        0xFE (2^127) are exactly 1.0, so every output element encodes 256 with
