@@ -45,21 +45,37 @@ set_routing_layers -signal $ewu::min_layer-$ewu::top_layer -clock $ewu::clock_mi
 global_route -start_incremental
 
 # In the first round, delay the strip's tap until the strip and row 0 are clocked nearest together at
-# both corners. The offsets come from flat timing of the routed top and the routed tile, since the tile's
-# timing view misplaces row 0's registers by up to 30 ps. Each delay buffer's share is read here at each
-# corner.
+# both corners, and no further than the total skew allows. The offsets and the earliest and latest
+# arrivals of the strip's registers and of the tiles' come from flat timing of the routed top and the
+# routed tile, since the tile's timing view misplaces row 0's registers by up to 30 ps. Each delay
+# buffer's share is read here at each corner, and moves the strip's arrivals by the change of their mean.
+# A delay buffer is kept when it brings the strip nearer to row 0 while the strip is further from it
+# than strip_offset_target, or when it lowers the worst total skew while the offset stays within that
+# target. In clean_r9 the offset rule alone added a buffer that took the worst offset from 19.7 to
+# 13.3 ps and the total skew at SS from about 75 to 90.3 ps, since the strip's latest registers are
+# later than the tiles'.
 if {$eco_round == 1} {
     set stream [open $out/reports/strip_offset.txt]
     set flat {}
+    set ranges {}
     foreach line [split [read $stream] \n] {
         if {[regexp {^(\S+) strip_minus_row0 ([-0-9.]+)$} $line -> corner offset]} {
             dict set flat $corner $offset
+        } elseif {[regexp {^(\S+) (strip|tiles)_range ([-0-9.]+) ([-0-9.]+)$} $line -> corner group early late]} {
+            dict set ranges $corner $group [list $early $late]
+        } elseif {[string trim $line] ne ""} {
+            error "eco: unread line in $out/reports/strip_offset.txt: $line"
         }
     }
     close $stream
     foreach corner $ewu::corners {
         if {![dict exists $flat $corner]} {
             error "eco: $out/reports/strip_offset.txt has no offset for $corner"
+        }
+        foreach group {strip tiles} {
+            if {![dict exists $ranges $corner $group]} {
+                error "eco: $out/reports/strip_offset.txt has no $group range for $corner"
+            }
         }
     }
     proc strip_means {} {
@@ -69,16 +85,32 @@ if {$eco_round == 1} {
         }
         return $means
     }
-    proc worst_offset {flat start means} {
+    # worst offset over the corners, and worst total skew, with the strip moved from start to means
+    proc tap_cost {flat ranges start means} {
         set worst 0.0
+        set skew 0.0
         dict for {corner offset} $flat {
-            set moved [expr {$offset + [dict get $means $corner] - [dict get $start $corner]}]
-            set worst [expr {max($worst, abs($moved))}]
+            set shift [expr {[dict get $means $corner] - [dict get $start $corner]}]
+            set worst [expr {max($worst, abs($offset + $shift))}]
+            lassign [dict get $ranges $corner strip] strip_early strip_late
+            lassign [dict get $ranges $corner tiles] tiles_early tiles_late
+            set late [expr {max($tiles_late, $strip_late + $shift)}]
+            set early [expr {min($tiles_early, $strip_early + $shift)}]
+            set skew [expr {max($skew, $late - $early)}]
         }
-        return $worst
+        return [list $worst $skew]
+    }
+    proc tap_better {trial current} {
+        lassign $trial trial_worst trial_skew
+        lassign $current worst skew
+        set target $ewu::strip_offset_target
+        if {$worst > $target} {
+            return [expr {$trial_worst < $worst}]
+        }
+        return [expr {$trial_worst <= $target && $trial_skew < $skew}]
     }
     set start [strip_means]
-    set worst [worst_offset $flat $start $start]
+    set cost [tap_cost $flat $ranges $start $start]
     set tap [[$block findInst clock_strip_tap] findITerm A]
     set delay_master [[ord::get_db] findMaster $ewu::strip_delay_buffer]
     set delays 0
@@ -89,8 +121,10 @@ if {$eco_round == 1} {
         set buffer [clock_buffer $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $feed [list $tap] $delay_master]
         set delayed [$tap getNet]
         $buffer setDoNotTouch 1
-        set trial [worst_offset $flat $start [strip_means]]
-        if {$trial >= $worst} {
+        set trial [tap_cost $flat $ranges $start [strip_means]]
+        ewu::say [format "eco: strip tap with %d delay buffers would give worst offset %.1f ps, skew %.1f ps" \
+            [expr {$delays + 1}] {*}$trial]
+        if {![tap_better $trial $cost]} {
             set tap_cell [$tap getInst]
             set feed_held [$feed isDoNotTouch]
             foreach object [list $tap_cell $buffer $feed $delayed] {
@@ -104,7 +138,7 @@ if {$eco_round == 1} {
             $feed setDoNotTouch $feed_held
             break
         }
-        set worst $trial
+        set cost $trial
         incr delays
     }
     set means [strip_means]
@@ -113,6 +147,7 @@ if {$eco_round == 1} {
         ewu::say [format "eco: strip tap with %d delay buffers, %s flat offset %.1f ps from %.1f ps" \
             $delays $corner $moved [dict get $flat $corner]]
     }
+    ewu::say [format "eco: strip tap with %d delay buffers, worst offset %.1f ps, estimated skew %.1f ps" $delays {*}$cost]
 }
 
 # Size up each clock buffer that still drives a clock pin beyond the slew target on the extracted wires.

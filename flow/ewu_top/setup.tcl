@@ -25,6 +25,9 @@ namespace eval ewu {
     # The tiles' own registers reach 33 ps below their mean (clean_r7), so a strip register earlier than
     # 30 ps would set the array's earliest arrival.
     variable strip_early_limit 30
+    # The ECO's tap keeps the strip's mean within this of row 0's at every corner, 10 ps inside the
+    # specification's 40 ps budget, and within it delays the strip only where that lowers the total skew.
+    variable strip_offset_target 30
     # clock pin slew at SS, with 15 ps of margin to the sign-off's 60 ps at TT
     variable clock_slew_target 45
     # Slew is repaired to 25% under the limit before routing, since the extracted wires of long and
