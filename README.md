@@ -20,7 +20,8 @@ views were written and checked against the layout (`make check-views`).
 it had not finished when this README was written. `signoff/pending` is empty. The pictures show clean_r9's
 ECO layouts. RTL is frozen (see the specification, section Floorplan).
 Release 1.0 (commit 3abbf21, run clean_r8) stays buildable from its own
-commit. The later commits on main change only documents and run records.
+commit. Main has moved on from 328e08a by documents, run records and one
+flow change, which has run only in a development run (section Release 1.1).
 
 ## Targets and results
 
@@ -91,6 +92,16 @@ register. Release 1.1 keeps this layout, which signs off with the smaller
 skew of the two releases; the cause and the figures are in
 runs/clean_r9.rst.
 
+Main after 328e08a: the ECO now keeps a delay buffer at the strip's tap only
+where it brings the strip nearer to row 0 while the two are more than 30 ps
+apart, or lowers the total skew while they stay within 30 ps, judged from
+the flat earliest and latest arrivals of the strip's and the tiles'
+registers. A development run of the top's ECO alone from clean_r9's routed
+layout, at 4 threads (top_r9), kept no delay buffer and measured a total
+skew of 76.4 ps at SS, 61.9 ps at FF, insertion 424.6 to 501.0 ps at SS and
+the strip 19.7 ps before row 0 at SS. It is not part of release 1.1 and has
+not run in a clean build.
+
 ## Release 1.0
 
 Release 1.0 is commit 3abbf21, signed off in run clean_r8: `make -j3
@@ -122,7 +133,8 @@ Weaknesses of release 1.1, found by reasoning or by a probe:
 
 - The total skew is 90.3 ps at SS, 9.7 ps under the specification's limit,
   and 77.5 ps at FF (59.2 ps in release 1.0), because the ECO's tap delay
-  moved the strip's registers after the tiles' (see Release 1.1).
+  moved the strip's registers after the tiles' (see Release 1.1). The fix on
+  main has run only in a development run.
 - The tile keeps only 0.075 ps of setup at SS in its sign-off, on an output
   port path from `u_chain.chain_valid`, which the sign-off reads 2.4 ps worse
   than the flow's own timing (runs/tile_r2.rst). Flat timing of the whole
