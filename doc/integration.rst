@@ -15,7 +15,7 @@ measured figure names its run in the run records. The figures of both levels
 come from run clean_r9, one ``make signoff`` from an empty build folder at
 328e08a, which built both levels to their ECO layouts and ran their sign-off,
 the project's own checks and the hand-off views on them; its ``signoff run
---release`` passed on the tile (the top's is in the run record). Release 1.0
+--release`` passed on both levels. Release 1.0
 (commit 3abbf21, runs clean_r7 and clean_r8) has the same outline, pins and
 interface.
 
@@ -253,8 +253,8 @@ time with the views:
 Open items
 ==========
 
-Both levels pass their sign-off in clean_r9, the tile its release run as
-well, and no own check fails. The margins that matter when you balance the
+Both levels pass their sign-off and its release run in clean_r9, and no own
+check fails. The margins that matter when you balance the
 clock are small: the total ``core_clk`` skew is 90.3 ps at SS against the
 specification's 100 ps, and the strip's registers are clocked 7.4 ps after
 row 0's at SS and 13.7 ps after at FF. The tile keeps 0.075 ps of setup at SS

@@ -11,9 +11,6 @@ build folder, each with its own ``--out`` and 4 jobs, once the level's
 sign-off had recorded its figures, so that the release run's record check
 compared against them.
 
-This record is being written while the run goes on. The top's part is not
-finished.
-
 .. list-table::
    :header-rows: 1
 
@@ -30,10 +27,14 @@ finished.
      - 37 min, one round, no DRT-1231
    * - top, sign-off
      - 33 min, beside the own checks
+   * - own checks, hand-off views and their check
+     - ``make check-all`` PASS, 27 views, ``make check-views`` PASS (every
+       arc within 0.02 ps); ``make`` ended at 02:29 with every part's status 0,
+       3 h 40 min after it started
    * - ``--release`` on the tile
-     - 28 min, beside the top's build
+     - 18 min, beside the top's build
    * - ``--release`` on the top
-     - running
+     - 73 min, beside a development sign-off of top_r9's layout
 
 Verdicts
 ========
@@ -43,14 +44,15 @@ Verdicts
     SIGNOFF PASS ewu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ewu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     release, tile: SIGNOFF PASS ewu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    release, top: SIGNOFF PASS ewu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 With ``--record`` the record check is not applicable in the sign-off runs;
 the release runs compared each level's figures with the ones just written.
 
 The tile's layout is the one that tile_r2's last development run gave (the
-ECO's setup margin at 3 ps): the same cells changed, the same router passes,
-the same sign-off figures, so the flow repeated exactly at 8 threads across
-the two builds.
+ECO's setup margin at 3 ps): the same number of cells changed, the same
+router passes and the same sign-off slacks; the two databases were not
+compared byte for byte.
 
 The tile
 ========

@@ -16,8 +16,8 @@ clean_r9, one `make -j3 signoff` from an empty build folder at that commit
 (runs/clean_r9.rst): `signoff run` ends in SIGNOFF PASS on `ewu_tile` and on
 `ewu_top`, every own check passes (`make check-all`), and the 27 hand-off
 views were written and checked against the layout (`make check-views`).
-`signoff run --release` then ended in SIGNOFF PASS on `ewu_tile`; on `ewu_top`
-it had not finished when this README was written. `signoff/pending` is empty. The pictures show clean_r9's
+`signoff run --release` then ended in SIGNOFF PASS on both levels on the same
+layouts. `signoff/pending` is empty. The pictures show clean_r9's
 ECO layouts. RTL is frozen (see the specification, section Floorplan).
 Release 1.0 (commit 3abbf21, run clean_r8) stays buildable from its own
 commit. Main has moved on from 328e08a by documents, run records and one
@@ -69,7 +69,7 @@ run --release` on each level from the same build.
 | level | `signoff run` | `signoff run --release` |
 |---|---|---|
 | `ewu_tile` | SIGNOFF PASS, 27 checks (the record check not applicable under `--record`) | SIGNOFF PASS, 28 checks |
-| `ewu_top` | SIGNOFF PASS, 29 checks (the record check not applicable under `--record`) | not finished |
+| `ewu_top` | SIGNOFF PASS, 29 checks (the record check not applicable under `--record`) | SIGNOFF PASS, 30 checks |
 
 | change | release 1.0 (clean_r8) | release 1.1 (clean_r9) |
 |---|---|---|
@@ -127,7 +127,6 @@ synchronizers' scan exception, and the hand-off views with their check
 (runs/clean_r1.rst to runs/clean_r8.rst).
 
 Open: nothing on the sign-off's pending list, and no own check fails.
-The top's `--release` run has not finished.
 
 Weaknesses of release 1.1, found by reasoning or by a probe:
 
