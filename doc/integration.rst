@@ -10,7 +10,8 @@ on the chip, one beside each matrix cluster. The ports and registers are
 given in the Lachute-EWU interface specification, and this guide covers what
 you need to place, supply, clock and time the block.
 
-Both levels are signed off and released (release 1.1, commit 328e08a). Every
+Both levels are signed off and released (release 1.1, commit ac8a4ef, whose
+design and flow are those of commit 328e08a). Every
 measured figure names its run in the run records. The figures of both levels
 come from run clean_r9, one ``make signoff`` from an empty build folder at
 328e08a, which built both levels to their ECO layouts and ran their sign-off,

@@ -11,6 +11,10 @@ build folder, each with its own ``--out`` and 4 jobs, once the level's
 sign-off had recorded its figures, so that the release run's record check
 compared against them.
 
+Release 1.1 is commit ac8a4ef: the design, constraints, flow and checks of
+328e08a, with the ``runs/signoff.csv`` that this run recorded, so that
+``make signoff`` there compares its figures with this run's.
+
 .. list-table::
    :header-rows: 1
 

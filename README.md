@@ -11,8 +11,10 @@ own 500 MHz clock, and the stream ports.
 
 <img src="runs/ewu_top_eco.png" width="160" alt="routed top: two columns of eight tiles below the control strip"> <img src="runs/ewu_tile_eco.png" width="300" alt="routed tile after its ECO: lane 0 in the west half, lane 1 in the east half">
 
-Release 1.1 is commit 328e08a. Both of its levels are **signed off** in run
-clean_r9, one `make -j3 signoff` from an empty build folder at that commit
+Release 1.1 is commit ac8a4ef. Its design, constraints, flow and checks are
+those of commit 328e08a, and its `runs/signoff.csv` holds the figures that
+run clean_r9 recorded there. Both of its levels are **signed off** in
+clean_r9, one `make -j3 signoff` from an empty build folder at 328e08a
 (runs/clean_r9.rst): `signoff run` ends in SIGNOFF PASS on `ewu_tile` and on
 `ewu_top`, every own check passes (`make check-all`), and the 27 hand-off
 views were written and checked against the layout (`make check-views`).
@@ -20,7 +22,7 @@ views were written and checked against the layout (`make check-views`).
 layouts. `signoff/pending` is empty. The pictures show clean_r9's
 ECO layouts. RTL is frozen (see the specification, section Floorplan).
 Release 1.0 (commit 3abbf21, run clean_r8) stays buildable from its own
-commit. Main has moved on from 328e08a by documents, run records and one
+commit. Main has moved on from ac8a4ef by documents, run records and one
 flow change, which has run only in a development run (section Release 1.1).
 
 ## Targets and results
@@ -58,7 +60,9 @@ at FF, with 5% OCV and the specification's uncertainty.
 
 ## Release 1.1
 
-Release 1.1 is commit 328e08a. It changes the flow, not the RTL, the outline,
+Release 1.1 is commit ac8a4ef, whose design and flow are 328e08a's with
+clean_r9's figures in `runs/signoff.csv`, so that `make signoff` there
+compares its figures with clean_r9's. It changes the flow, not the RTL, the outline,
 the pins or any limit of the specification. Every figure in the table below
 comes from run clean_r9 at that commit, against release 1.0's run clean_r8
 (byte-identical to clean_r7) at 3abbf21. clean_r9 ran `make -j3 signoff` from
@@ -92,7 +96,7 @@ register. Release 1.1 keeps this layout, which signs off with the smaller
 skew of the two releases; the cause and the figures are in
 runs/clean_r9.rst.
 
-Main after 328e08a: the ECO now keeps a delay buffer at the strip's tap only
+Main after ac8a4ef: the ECO now keeps a delay buffer at the strip's tap only
 where it brings the strip nearer to row 0 while the two are more than 30 ps
 apart, or lowers the total skew while they stay within 30 ps, judged from
 the flat earliest and latest arrivals of the strip's and the tiles'
