@@ -383,13 +383,13 @@ each run is in the file named in the first column.
      - 3,160.4 own
    * - `top_r9 <top_r9.rst>`_
      - ewu_top
-     - ECO at 4 threads, strip tap judged by the total skew
-     - +10.1
+     - ECO at 4 threads, strip tap judged by the total skew (sign-off: PASS)
+     - +11.9
      - 0
      - +8.2
      - 0
-     - 0 router markers
-     - not read
+     - 0 router markers, DRC pass
+     - 3,160.7 own
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst

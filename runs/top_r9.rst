@@ -90,6 +90,19 @@ insertion 94 ps inside its limit and the strip 19.7 ps before row 0 at SS.
 The strip's earliest registers now set the earliest arrival (424.6 ps against
 the tiles' 435.1 ps).
 
-A sign-off run of this layout (``signoff run --record`` in the development
-folder, with clean_r9's tile sign-off beside it) had not finished when this
-record was written.
+Sign-off
+========
+
+``signoff run -j 6 --record`` on this layout in the development folder, with
+clean_r9's tile and its sign-off report beside it:
+
+.. code-block:: text
+
+    SIGNOFF PASS ewu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +11.9 ps at SS and hold +8.2 ps at FF (clean_r9: +7.8 and +7.8 ps),
+port skew 40.3 ps at SS (40.5), clock pin slew 39.5 ps at TT (39.6), IR
+drop 1.35% (1.35%), power 190.79 mW (190.80). The own checks and
+``--release`` were not run on it, and its layout, from 4 threads, is not
+the one that ``make`` builds; a clean run at 8 threads is needed before a
+release carries it.

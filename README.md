@@ -103,8 +103,9 @@ the flat earliest and latest arrivals of the strip's and the tiles'
 registers. A development run of the top's ECO alone from clean_r9's routed
 layout, at 4 threads (top_r9), kept no delay buffer and measured a total
 skew of 76.4 ps at SS, 61.9 ps at FF, insertion 424.6 to 501.0 ps at SS and
-the strip 19.7 ps before row 0 at SS. It is not part of release 1.1 and has
-not run in a clean build.
+the strip 19.7 ps before row 0 at SS; `signoff run` on that layout ended in
+SIGNOFF PASS (29 checks, setup +11.9 ps, hold +8.2 ps). It is not part of
+release 1.1 and has not run in a clean build, the own checks or `--release`.
 
 ## Release 1.0
 
@@ -137,7 +138,7 @@ Weaknesses of release 1.1, found by reasoning or by a probe:
 - The total skew is 90.3 ps at SS, 9.7 ps under the specification's limit,
   and 77.5 ps at FF (59.2 ps in release 1.0), because the ECO's tap delay
   moved the strip's registers after the tiles' (see Release 1.1). The fix on
-  main has run only in a development run.
+  main has run only in a development run (top_r9, 76.4 ps, sign-off PASS).
 - The tile keeps only 0.075 ps of setup at SS in its sign-off, on an output
   port path from `u_chain.chain_valid`, which the sign-off reads 2.4 ps worse
   than the flow's own timing (runs/tile_r2.rst). Flat timing of the whole
