@@ -37,7 +37,7 @@ namespace eval ewu {
     # floorplan
     variable tile_utilization 0.52
     # width and height in um once frozen, else sized from the synthesis
-    variable tile_outline {}
+    variable tile_outline {90.288 61.020}
     variable tile_aspect 1.5
     variable core_margin_x 0.864
     variable core_margin_y 1.08

@@ -78,10 +78,14 @@ module ewu_fabric_ctrl (
     end
 
     // drive the START request
-    // Drop both handshakes whenever the core is seen in reset, whatever their state.
+    // Drop both handshakes whenever the core is seen in reset, whatever their state. A START accepted
+    // in such a cycle stays pending, so the next cycle either aborts it or raises its request.
     always @(posedge clk) begin
-        if (!rst_n | ~core_up) begin
+        if (!rst_n) begin
             pending <= 1'b0;
+            start_req <= 1'b0;
+        end else if (~core_up) begin
+            pending <= start_accept;
             start_req <= 1'b0;
         end else if (start_accept) begin
             pending <= 1'b1;
