@@ -222,8 +222,8 @@ FMT_A and FMT_B select E4M3 or E5M2 for each port.
 
 Each operand port accepts exactly BLOCKS beats in a job. A port's ``tready``
 is high only while a job runs, the port has accepted fewer than BLOCKS beats in
-this job, and its two-entry skid has room. ``tready`` is 0 whenever no job
-runs. The n-th beat accepted on port A is paired with the n-th beat accepted
+this job, and its two-entry skid has room. It does not wait for tvalid.
+``tready`` is 0 whenever no job runs. The n-th beat accepted on port A is paired with the n-th beat accepted
 on port B, whatever the cycles in which they arrive.
 
 Result beats
@@ -471,6 +471,11 @@ testbench must accept every order.
        BLOCKS beats, and reports no done. A START written after the reset is
        held until that job has drained, and then runs as a new job whose done
        clears BUSY.
+   * - fabric reset after an accepted START that the core has not committed
+       (within 20 ns of the START, or while the START is held behind an
+       orphaned job)
+     - Free. The job either never starts, or runs as an orphaned job as in the
+       row above.
    * - a job of BLOCKS = 0
      - The job ends at once with a normal done (DONE 1, ABORTED 0). No beat is
        accepted or sent.
@@ -490,9 +495,12 @@ Programming sequence
 #. Send BLOCKS beats on each operand port and take BLOCKS beats from the result
    port. The last one has ``tlast`` set.
 #. Poll STATUS until BUSY is 0, or wait for ``irq`` and then write 1 to
-   IRQ_STATUS.
+   IRQ_STATUS. The done event comes within 10 ns of the tlast handshake, and
+   within 40 ns of the START of a BLOCKS = 0 job that is not held behind an
+   orphaned job.
 #. Read STATUS. DONE 1 with ABORTED 0 means that the job completed. ABORTED 1
-   means that a core reset ended it, and its results are incomplete.
+   means that a core reset came before the done event, so the results can be
+   incomplete.
 
 You can write the settings of the next job while a job runs. After a fabric
 reset during a job, you must let that job's streams finish before a new job

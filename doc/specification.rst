@@ -454,8 +454,8 @@ fill.
 
 ``s_axis_a_tready`` and ``s_axis_b_tready`` are registers, gated with the core
 reset. A port's ``tready`` is high only while a job runs, the port has accepted
-fewer than BLOCKS beats in this job, and its two-entry skid has room. The two
-skids decouple the ports, so one port can run up to two beats ahead of the
+fewer than BLOCKS beats in this job, and its two-entry skid has room. It does
+not wait for tvalid. The two skids decouple the ports, so one port can run up to two beats ahead of the
 other. A block launches when both skid heads are valid, a job is running and a
 front credit is free. The n-th beat of port A is always paired with the n-th
 beat of port B.
@@ -492,6 +492,8 @@ through a two-flop synchronizer. A job runs through these steps:
    on seeing it, clears BUSY, sets DONE and IRQ_STATUS.DONE, and raises the done
    acknowledge. The core drops the done request, the fabric then drops the done
    acknowledge, and the core returns to idle when it sees the acknowledge low.
+   The done event comes within 10 ns of the tlast handshake, and within 40 ns
+   of the START of a BLOCKS = 0 job that is not held behind an orphaned job.
 
 The settings are captured at the commit, so writes to CONFIG, ALPHA and BLOCKS
 during a job change only the registers and apply to the next job. The top
