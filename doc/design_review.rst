@@ -139,10 +139,15 @@ are runs of ``tb/ewu_tb.sv``.
      - high
      - The fabric reports an aborted done (BUSY cleared, DONE, ABORTED and
        IRQ_STATUS.DONE set) whenever it sees the core in reset while BUSY is
-       1, whatever state either handshake is in.
+       1, whatever state either handshake is in. A START accepted in a cycle
+       in which the fabric sees the core in reset stays pending, so the next
+       cycle either aborts it or raises its request.
      - core_reset run (core reset in each cycle of the START and done
-       transfers)
-     - fixed; core_reset run passes
+       transfers; a START handshaked on each fabric_clk edge of the first
+       12 ns after ``core_rst_n`` rises, at eight phases between the clocks,
+       each followed by a normal job)
+     - fixed; core_reset run passes (bench_r6: the START sweep failed on the
+       RTL without the pending START)
    * - S3
      - The strip drives each broadcast bit once into row 0, and rows 1 to 7
        take the same net through feedthroughs, so a top-side hold buffer for

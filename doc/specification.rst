@@ -678,7 +678,10 @@ FIFO's head gates (93f710d). The outlines above are derived from its
 synthesis: the tile at 90.288 x 61.020 um and the die at 200.880 x 602.370 um.
 After the freeze, an RTL change needs a reason from a timing or layout report,
 a review finding or a failing test, and the report goes into the run records
-with it.
+with it. One change has been made since: the fabric control keeps a START
+accepted in the last cycle in which it sees the core in reset pending, so that
+it ends as an aborted done or runs (run record bench_r6, with its failing
+test).
 
 Clocking
 ========

@@ -141,6 +141,8 @@ module ewu_tb;
   real fabric_drive_time = -1.0;
   bit bench_running = 1'b0;
   bit period_known = 1'b0;
+  // A test shifts the fabric clock against the core clock by stretching one low phase by this much.
+  real fabric_stretch = 0.0;
 
   // generate clocks
   initial begin
@@ -159,7 +161,8 @@ module ewu_tb;
           #(0.5 * period_ns - edge_margin);
         end
       end
-      // fabric edges sit 0.6 core periods after core edges, clear of every sample and drive point
+      // Fabric edges sit 0.6 core periods after core edges, clear of every sample and drive point.
+      // A shift keeps them 0.55 to 0.85 core periods after core edges.
       begin
         #(1.1 * period_ns - edge_margin);
         forever begin
@@ -170,7 +173,8 @@ module ewu_tb;
           fabric_drive_time = $realtime;
           ->fabric_drive_e;
           #(period_ns - edge_margin) fabric_clk = 1'b0;
-          #(period_ns - edge_margin);
+          #(period_ns - edge_margin + fabric_stretch);
+          fabric_stretch = 0.0;
         end
       end
     join

@@ -347,7 +347,11 @@
         if (!status[2])
           fail($sformatf("%s: expected an aborted done, STATUS reads %h", what, status));
       end
-      default: ;
+      default: begin
+        if (!status[2] && plan_blocks[p] > 0 && (!plan_finished(p) || plan_end_time[p] >= ar_time))
+          fail($sformatf("%s: STATUS shows DONE before the job's last beat left m_axis (%0d of %0d beats out)",
+                         what, plan_delivered[p], plan_blocks[p]));
+      end
     endcase
     axil_fast = fast;
     job_active = 1'b0;

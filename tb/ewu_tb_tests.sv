@@ -819,11 +819,106 @@
     note($sformatf("core reset %0d cycles into START: aborted after %0d beats, next job checked", offset, plan_delivered[p]));
   endtask
 
+  function automatic real wrap(input real value, input real span);
+    return value - span * $floor(value / span);
+  endfunction
+
+  // Stretch one low phase of fabric_clk so that one of its edges falls at edge_time. Called with the
+  // register bank idle, more than two fabric periods before that time.
+  task automatic move_fabric_edge(input real edge_time);
+    real next_edge;
+    fabric_align();
+    next_edge = fabric_drive_time - edge_margin + 2.0 * period_ns;
+    if (edge_time < next_edge)
+      fail("bench: a fabric edge was moved too late");
+    fabric_stretch = wrap(edge_time - next_edge, 2.0 * period_ns);
+    @(fabric_drive_e);
+  endtask
+
+  // A START handshaked on fabric edge `index` after core_rst_n rises. The first fabric edge after the
+  // rise comes `offset` core periods after a core edge, `parity` core periods later still. The START
+  // must end as an aborted done with no beat taken, or as a normal job, and the next job must run.
+  task automatic start_after_core_reset(input real offset, input int parity, input int index, inout int aborted,
+                                        inout int normal);
+    int p;
+    int next;
+    bit fast;
+    real core_edge;
+    real rise;
+    real first_edge;
+    real target;
+    logic [31:0] status;
+    string what;
+    p = plan_slice(2);
+    next = plan_slice(2);
+    program_job(p);
+    core_reset_assert(reset_phase());
+    core_edge = core_drive_time - edge_margin + 32.0 * period_ns;
+    rise = core_reset_time + 32.0 * period_ns;
+    first_edge = core_edge + (parity + offset) * period_ns;
+    move_fabric_edge(first_edge);
+    target = first_edge + 2.0 * period_ns * index;
+    what = $sformatf("START %0.2f ns after core_rst_n rose (clock offset %0.2f, parity %0d)", target - rise, offset,
+                     parity);
+    fork
+      core_reset_release();
+      begin
+        // the register bank raises its ready in the cycle after address and data come
+        fabric_align();
+        while (fabric_drive_time - edge_margin < target - 4.0 * period_ns - 0.001)
+          @(fabric_drive_e);
+        fast = axil_fast;
+        axil_fast = 1'b1;
+        start_job(p);
+        axil_fast = fast;
+      end
+    join
+    if (write_time + edge_margin < target - 0.002 || write_time + edge_margin > target + 0.002)
+      fail($sformatf("bench: START handshaked at %0.3f ns, aimed at %0.3f ns", write_time + edge_margin, target));
+    wait_done(p, END_EITHER, what);
+    reg_read(ADDR_STATUS, status);
+    if (status == (STATUS_DONE | STATUS_ABORTED)) begin
+      if (plan_accepted[0][p] != 0 || plan_accepted[1][p] != 0)
+        fail($sformatf("%s: ended as an aborted done after taking %0d and %0d operand beats", what,
+                       plan_accepted[0][p], plan_accepted[1][p]));
+      plan_cut[p] = 1'b1;
+      aborted++;
+      note({what, ": aborted done"});
+    end else if (status == STATUS_DONE) begin
+      normal++;
+      note({what, ": normal job"});
+    end else begin
+      fail($sformatf("%s: STATUS reads %h after the done", what, status));
+    end
+    clear_irq_status(what);
+    run_job(next, {what, ", next job"});
+  endtask
+
+  // a START on each fabric edge of the first 12 ns after core_rst_n rises, at eight phases between the clocks
+  task automatic start_after_core_reset_sweep();
+    int aborted;
+    int normal;
+    real offset;
+    aborted = 0;
+    normal = 0;
+    for (int parity = 0; parity < 2; parity++)
+      for (int step = 0; step < 4; step++) begin
+        offset = 0.55 + 0.1 * step;
+        // the first fabric edge comes 0.1 to 1.7 core periods after the rise, so six cover 12 ns at the rated clocks
+        for (int index = 0; index < 6; index++)
+          start_after_core_reset(offset, parity, index, aborted, normal);
+      end
+    note($sformatf("START in the first 12 ns after a core reset: %0d aborted dones, %0d normal jobs, next jobs checked",
+                   aborted, normal));
+    // back to the fabric clock's first phase
+    move_fabric_edge(1.1 * period_ns + 2.0 * period_ns * $ceil(($realtime + 4.0 * period_ns) / (2.0 * period_ns)));
+  endtask
+
   task automatic test_core_reset();
     int first;
     int jobs;
     load_first("workload", first, jobs);
-    cycle_budget = 30000;
+    cycle_budget = 45000;
     set_sources(FLOW_ALWAYS, 100, FLOW_ALWAYS, 100);
     set_sink(FLOW_ALWAYS, 100);
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -841,6 +936,9 @@
     // sweep the START transfer
     for (int offset = 0; offset < 40; offset++)
       core_reset_in_start(offset);
+
+    // sweep the START's handshake over the core reset's release
+    start_after_core_reset_sweep();
   endtask
 
   // A job whose START transfer a fabric reset cut either never starts or runs to its end, with no done.
