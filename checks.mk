@@ -162,6 +162,10 @@ check-utilization-selftest:
 	    EWU_CHECK_OUTPUT=$(SELFTEST)/utilization/tile_wide.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep --line-buffered -E '^(bad|  )'
 	@$(CHECK_EXPECT) 'not about 3:2' $(SELFTEST)/utilization/tile_wide.log -- \
 	    $(call check_floorplan_run,ewu_tile,$(SELFTEST)/utilization/tile_wide.odb,outline)
+	@env EWU_CHECK_LEVEL=ewu_tile EWU_MUTATION=narrow EWU_CHECK_DB=$(CHECK_TILE_DB) \
+	    EWU_CHECK_OUTPUT=$(SELFTEST)/utilization/tile_narrow.odb $(CHECK_OPENROAD) scripts/checks/mutate.tcl | grep --line-buffered -E '^(bad|  )'
+	@$(CHECK_EXPECT) 'differs from the frozen' $(SELFTEST)/utilization/tile_narrow.log -- \
+	    $(call check_floorplan_run,ewu_tile,$(SELFTEST)/utilization/tile_narrow.odb,outline)
 
 check-slvt-selftest:
 	@env EWU_CHECK_LEVEL=ewu_tile EWU_MUTATION=slvt EWU_CHECK_DB=$(CHECK_TILE_DB) \

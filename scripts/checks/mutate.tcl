@@ -63,6 +63,13 @@ run_check "bad input [optional EWU_MUTATION]" {
             $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + round(1.2 * [$die dx])}] [$die yMax]]
             say "widened the die to [expr {[[$block getDieArea] dx] / double($dbu)}] um"
         }
+        narrow {
+            # take one block grid step off the die's width, which keeps it about 3:2
+            set die [$block getDieArea]
+            set step [expr {round($ewu::block_grid * $dbu)}]
+            $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - $step}] [$die yMax]]
+            say "narrowed the die to [expr {[[$block getDieArea] dx] / double($dbu)}] um"
+        }
         default {
             error "unknown mutation $mutation"
         }
