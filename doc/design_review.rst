@@ -96,7 +96,8 @@ are runs of ``tb/ewu_tb.sv``.
        -45.4 ps at SS against the 40 ps budget there. The ECO stage now sets
        the strip's tap from flat timing at both corners, and in clean_r7 the
        skew is -14.2 ps at SS and -0.3 ps at FF (release 1.1, clean_r9:
-       +7.4 ps at SS and +13.7 ps at FF), so the finding is closed
+       +7.4 ps at SS and +13.7 ps at FF; release 1.2, clean_r10: +8.7 ps at
+       SS and +15.3 ps at FF), so the finding is closed
    * - R6
      - A elements 0x38 at scale 0x00 (2^-127) times B elements 0x38 at scale
        0xFE (2^127) are exactly 1.0, so every output element encodes 256 with

@@ -10,25 +10,27 @@ on the chip, one beside each matrix cluster. The ports and registers are
 given in the Lachute-EWU interface specification, and this guide covers what
 you need to place, supply, clock and time the block.
 
-Both levels are signed off and released (release 1.1, commit ac8a4ef, whose
-design and flow are those of commit 328e08a). Every
-measured figure names its run in the run records. The figures of both levels
-come from run clean_r9, one ``make signoff`` from an empty build folder at
-328e08a, which built both levels to their ECO layouts and ran their sign-off,
-the project's own checks and the hand-off views on them; its ``signoff run
---release`` passed on both levels. Release 1.0
-(commit 3abbf21, runs clean_r7 and clean_r8) has the same outline, pins and
-interface.
+Both levels are signed off and released (release 1.2; the README names its
+commit). Every measured figure names its run in the run records. The figures
+of both levels come from run clean_r10, one ``make signoff`` from an empty
+build folder, which built both levels to their ECO layouts and ran their
+sign-off, the project's own checks and the hand-off views on them; its
+``signoff run --release`` passed on both levels. Release 1.2 changes the
+fabric control, so that a START taken as the core leaves reset ends as an
+aborted done or runs, and holds the frozen outline in the flow. Releases 1.0
+(commit 3abbf21) and 1.1 (commit ac8a4ef) have the same outline, pins and
+interface, but a START in the last fabric cycle of a core reset can leave
+BUSY set in them until a further reset.
 
 Outline and pins
 ================
 
 The outline is the frozen one of the Lachute-EWU specification, section
-Floorplan, and measures 121,004 um\ :sup:`2` in the sign-off of run clean_r9.
+Floorplan, and measures 121,004 um\ :sup:`2` in the sign-off of run clean_r10.
 Place each copy with its north edge towards the vector unit that feeds the
 operands, its east edge towards the shared result buffer and its west edge
 towards the register fabric. Pin positions are those of the abstract of run
-clean_r9.
+clean_r10.
 
 ======  ====  =========  ======================================================
 edge    pins  layer      ports
@@ -82,8 +84,8 @@ and must be budgeted by the chip outside the 2%.
 =====  ======  ==========================================  ======================
 level  budget  measured at TT (0.7 V), at workload power   source
 =====  ======  ==========================================  ======================
-tile   0.5%    0.24%                                       sign-off, run clean_r9
-top    1.5%    1.35% (9.4 mV on VSS, 7.7 mV on VDD)        sign-off, run clean_r9
+tile   0.5%    0.24%                                       sign-off, run clean_r10
+top    1.5%    1.35% (9.4 mV on VSS, 8.3 mV on VDD)        sign-off, run clean_r10
 =====  ======  ==========================================  ======================
 
 Clocks
@@ -92,16 +94,16 @@ Clocks
 The two clocks are asynchronous and meet only in the engine's synchronizers,
 so you balance each on its own. The insertion is measured from the pin to
 every register of the top and the sixteen tiles, flat and with extracted
-parasitics (``make check-clock`` on the layouts of run clean_r9).
+parasitics (``make check-clock`` on the layouts of run clean_r10).
 
 ==============  ============================  ========  =====  =================  =================
 clock           pin                           function  shift  insertion at SS    insertion at FF
 ==============  ============================  ========  =====  =================  =================
-``core_clk``    north, x 100.428 um, M5       1.0 ns    10 ns  435.1 to 525.5 ps  297.8 to 375.4 ps
-``fabric_clk``  west, M4                      2.0 ns    10 ns  66.1 to 71.5 ps    41.3 to 46.9 ps
+``core_clk``    north, x 100.428 um, M5       1.0 ns    10 ns  435.0 to 517.6 ps  297.7 to 363.9 ps
+``fabric_clk``  west, M4                      2.0 ns    10 ns  66.0 to 69.6 ps    41.4 to 45.3 ps
 ==============  ============================  ========  =====  =================  =================
 
-The same check gives a ``core_clk`` skew of 90.3 ps at SS and 77.5 ps at FF
+The same check gives a ``core_clk`` skew of 82.6 ps at SS and 66.1 ps at FF
 over all registers, within the specification's 100 ps, and the insertion is
 within its 595 ps. Treat each engine's ``core_clk`` pin as a sink whose
 own latency is the engine's insertion, and balance it at each corner against
@@ -167,7 +169,7 @@ Scan
 ====
 
 The engine has eleven chains. The lengths come from ``make check-scan-shift``
-on the layouts of run clean_r9, which shifted a pattern through every chain and
+on the layouts of run clean_r10, which shifted a pattern through every chain and
 saw it leave after exactly that many cycles.
 
 ========  ==============  ==========================================  ==========================
@@ -191,7 +193,7 @@ gating.
 Power
 =====
 
-The sign-off of run clean_r9 gives 190.8 mW for one engine. Each tile counts
+The sign-off of run clean_r10 gives 190.8 mW for one engine. Each tile counts
 in it with the 11.10 mW of its own sign-off, so the sixteen tiles take
 177.5 mW and the top's own cells 13.3 mW. Eight engines draw about 1.53 W at
 this workload.
@@ -199,7 +201,7 @@ this workload.
 The figure is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode
 with ``core_clk`` at 1.0 GHz, on the final netlist with extracted parasitics.
 The activity is that of the testbench's sustained workload run, which takes
-one block a cycle (32 elements per ns in run clean_r9). That run simulates
+one block a cycle (32 elements per ns in run clean_r10). That run simulates
 without cell delays, so glitch power is not counted. No power figure is
 recorded at SS or FF.
 
@@ -254,12 +256,15 @@ time with the views:
 Open items
 ==========
 
-Both levels pass their sign-off and its release run in clean_r9, and no own
-check fails. The margins that matter when you balance the
-clock are small: the total ``core_clk`` skew is 90.3 ps at SS against the
-specification's 100 ps, and the strip's registers are clocked 7.4 ps after
-row 0's at SS and 13.7 ps after at FF. The tile keeps 0.075 ps of setup at SS
-in its own sign-off, on an output port path against its budget; in flat
-timing of the whole engine the worst path across a tile's boundary keeps
-+11.3 ps at SS. The README lists the
+Both levels pass their sign-off and its release run in clean_r10, and no own
+check fails. The margins that matter when you balance the clock and budget
+the ports are small: the total ``core_clk`` skew is 82.6 ps at SS against the
+specification's 100 ps, and the strip's registers are clocked 8.7 ps after
+row 0's at SS and 15.3 ps after at FF. The top's port skew is 47.4 ps at SS
+against the sign-off's 50 ps, and its worst hold is +0.97 ps at FF, from
+``m_axis_tready`` into the output FIFO, against the budgets of the
+constraint files; hold ``m_axis_tready`` to those budgets, or add margin on
+your side. The tile keeps 0.075 ps of setup at SS in its own sign-off, on an
+output port path against its budget; in flat timing of the whole engine the
+worst path across a tile's boundary keeps +11.3 ps at SS. The README lists the
 weaknesses that are known.

@@ -298,10 +298,11 @@ is about 10,000 cells.
    * - whole engine, placed
      - 396,000 cells
      - 396,675 cells (16 x 23,443 and 21,587) in clean_r7 (release 1.0);
-       408,204 cells (16 x 24,176 and 21,388) in clean_r9 (release 1.1)
+       408,204 cells (16 x 24,176 and 21,388) in clean_r9 (release 1.1);
+       408,336 cells (16 x 24,176 and 21,520) in clean_r10 (release 1.2)
    * - whole engine, logic cells (sign-off's ``all_levels_cells``)
      - not planned
-     - 323,002 cells
+     - 323,002 cells; 323,030 in clean_r10 (release 1.2)
    * - tile outline
      - 94 x 63 um at 52% utilization
      - 90.288 x 61.020 um at 52.0%
@@ -316,7 +317,9 @@ count of logic cells, which leaves out buffers, inverters and ties, is
 setup and hold to the ECO's margins before its detailed route, so that the
 ECO changes only a few cells, and this leaves 733 more cells in each tile
 than release 1.0's ECO did. The synthesized and logic cell counts are
-unchanged.
+unchanged in release 1.1. Release 1.2's RTL change in the fabric control
+makes the top's synthesis 12,160 cells (clean_r10), and places 408,336
+cells.
 
 The tile's four units add up to about 17,800 cells for two lanes. The chain
 stage, the settings register, the feedthrough repeaters and the clock gates
@@ -727,48 +730,56 @@ extracted wires. The sign-off's limit is 60 ps at TT.
      - measured (clean_r1)
      - measured (clean_r7, release 1.0)
      - measured (clean_r9, release 1.1)
+     - measured (clean_r10, release 1.2)
      - specification's limit
    * - H-tree, clock pin to tile clock pin
      - 340 ps
      - 322 to 327 ps in rows 4 to 7, 362 to 366 ps in rows 0 to 3
      - 259.1 to 275.1 ps
      - 248.2 to 262.4 ps
+     - 248.0 to 256.7 ps
      - none
    * - tile's own tree, clock pin to latest register
      - 255 ps
      - 254 ps in flat timing (mean 224 ps)
      - the same tile
      - 238.6 ps in flat timing (mean 218.7 ps)
+     - the same tile
      - none
    * - insertion delay, total
      - 595 ps
      - 501.8 to 619.6 ps
      - 421.4 to 513.5 ps
      - 435.1 to 525.5 ps
+     - 435.0 to 517.6 ps
      - 595 ps
    * - skew inside a tile
      - 80 ps
      - 79 ps
      - the same tile
      - 51.3 ps
+     - the same tile
      - none
    * - spread of the H-tree over the rows
      - 20 ps
      - 44 ps
      - 16 ps
      - 14.2 ps
+     - 8.7 ps
      - none
    * - strip to row 0, mean arrivals
      - 40 ps
      - 3.6 ps
      - -14.2 ps
      - +7.4 ps
+     - +8.7 ps
      - none
    * - skew across all tiles and the top
      - 100 ps
      - 117.8 ps
      - 92.1 ps
      - 90.3 ps
+     - 82.6 ps
      - 100 ps
 
 The plan's budgets (300 ps for the top, 150 ps for the tile and 40 ps of skew)
@@ -787,10 +798,16 @@ the H-tree within 14.2 ps over the tiles. The strip's own tree spreads its
 registers over 73.8 ps before the ECO (424.8 to 498.6 ps at SS), within the
 tiles' 435.2 to 501.0 ps but for its first 10 ps; the ECO then delayed the
 strip's tap by one buffer to bring the strip's mean nearer to row 0's, which
-moved the output FIFO's clock-gated head slices last (525.5 ps), so the
-total skew meets its limit with 9.7 ps to spare and the insertion with
-69.5 ps. At FF every figure is within its limit (clean_r9: insertion 297.8
-to 375.4 ps, skew 77.5 ps; clean_r7: 297.3 to 356.5 ps, 59.2 ps).
+moved the output FIFO's clock-gated head slices last (525.5 ps, total skew
+90.3 ps). In release 1.2 (clean_r10) the ECO keeps a delay buffer at the
+strip's tap only where it lowers the total skew while the strip stays within
+30 ps of row 0, judged from the flat earliest and latest arrivals; the top,
+placed anew after the RTL change, kept one buffer (estimated skew 82.4 ps
+against 87.1 ps without it), and the total skew meets its limit with 17.4 ps
+to spare and the insertion with 77.4 ps, with the H-tree within 8.7 ps over
+the tiles. At FF every figure is within its limit (clean_r10: insertion
+297.7 to 363.9 ps, skew 66.1 ps; clean_r9: 297.8 to 375.4 ps, 77.5 ps;
+clean_r7: 297.3 to 356.5 ps, 59.2 ps).
 
 ``fabric_clk`` has a small tree of its own in the west end of the strip. In
 scan shift every clock runs at 100 MHz.

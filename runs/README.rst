@@ -390,12 +390,31 @@ each run is in the file named in the first column.
      - 0
      - 0 router markers, DRC pass
      - 3,160.7 own
+   * - `clean_r10 <clean_r10.rst>`_
+     - ewu_tile
+     - ECO, frozen outline held by the flow (sign-off and release: PASS)
+     - +0.075
+     - 0
+     - +13.8
+     - 0
+     - 0 router markers, DRC pass
+     - 3,314.4
+   * - `clean_r10 <clean_r10.rst>`_
+     - ewu_top
+     - ECO, with the pending START in the fabric control (sign-off: PASS)
+     - +32.9
+     - 0
+     - +1.0
+     - 0
+     - 0 router markers, DRC pass
+     - 3,177.6 own
 
 The bench runs that decided something are recorded in `bench_r1.rst
 <bench_r1.rst>`_, `bench_r2.rst <bench_r2.rst>`_, `bench_r3.rst
 <bench_r3.rst>`_ (tile ports checked from the top-level testbench, refused by
 sign-off) and `bench_r4.rst <bench_r4.rst>`_ (the tile's own testbench as its
-sign-off bench) and `bench_r5.rst <bench_r5.rst>`_ (every NaN that reaches the
-requantizer is 0x7FC00000). The proofs of the FMA's anticipator bound, its zero
+sign-off bench), `bench_r5.rst <bench_r5.rst>`_ (every NaN that reaches the
+requantizer is 0x7FC00000) and `bench_r6.rst <bench_r6.rst>`_ (a START
+handshaked as the core leaves reset, with the RTL change after freeze). The proofs of the FMA's anticipator bound, its zero
 total with the +1 and its NaN encoding are recorded in `prove_lza.rst
 <prove_lza.rst>`_.

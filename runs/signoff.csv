@@ -13,16 +13,16 @@ ewu_tile,timed_endpoints,11514
 ewu_tile,wire_length_um,131037
 ewu_top,bench_elements_per_ns,32
 ewu_top,bench_latency_cycles,22
-ewu_top,cell_area_um2,3160.39
+ewu_top,cell_area_um2,3177.57
 ewu_top,core_area_um2,119533
 ewu_top,die_area_um2,121004
 ewu_top,excepted_endpoints,330
 ewu_top,exceptions,20
-ewu_top,hold_slack_ns,0.007801
+ewu_top,hold_slack_ns,0.000972
 ewu_top,max_delays_ns,1
 ewu_top,period_ns,1
-ewu_top,power_mw,190.795
-ewu_top,setup_slack_ns,0.007775
-ewu_top,synth_cells,12141
+ewu_top,power_mw,190.794
+ewu_top,setup_slack_ns,0.032927
+ewu_top,synth_cells,12160
 ewu_top,timed_endpoints,23283
-ewu_top,wire_length_um,208969
+ewu_top,wire_length_um,210485

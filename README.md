@@ -11,46 +11,47 @@ own 500 MHz clock, and the stream ports.
 
 <img src="runs/ewu_top_eco.png" width="160" alt="routed top: two columns of eight tiles below the control strip"> <img src="runs/ewu_tile_eco.png" width="300" alt="routed tile after its ECO: lane 0 in the west half, lane 1 in the east half">
 
-Release 1.1 is commit ac8a4ef. Its design, constraints, flow and checks are
-those of commit 328e08a, and its `runs/signoff.csv` holds the figures that
-run clean_r9 recorded there. Both of its levels are **signed off** in
-clean_r9, one `make -j3 signoff` from an empty build folder at 328e08a
-(runs/clean_r9.rst): `signoff run` ends in SIGNOFF PASS on `ewu_tile` and on
+Release 1.2 is the commit that records clean_r10's figures in `runs/signoff.csv` ("Release 1.2: ..."). Its design, constraints and flow are
+those of commit 970a6da, its top-level testbench that of 275dd44, and its
+`runs/signoff.csv` holds the figures that run clean_r10 recorded there; the
+commits between add a check's self-test, documents and run records. Both of its levels are **signed
+off** in clean_r10, one `make -j3 signoff` from an empty build folder
+(runs/clean_r10.rst): `signoff run` ends in SIGNOFF PASS on `ewu_tile` and on
 `ewu_top`, every own check passes (`make check-all`), and the 27 hand-off
 views were written and checked against the layout (`make check-views`).
 `signoff run --release` then ended in SIGNOFF PASS on both levels on the same
-layouts. `signoff/pending` is empty. The pictures show clean_r9's
-ECO layouts. RTL is frozen (see the specification, section Floorplan).
-Release 1.0 (commit 3abbf21, run clean_r8) stays buildable from its own
-commit. Main has moved on from ac8a4ef by documents, run records and one
-flow change, which has run only in a development run (section Release 1.1).
+layouts. `signoff/pending` is empty. The pictures show clean_r10's ECO
+layouts. RTL is frozen (see the specification, section Floorplan), with one
+change since, in release 1.2. Releases 1.0 (commit 3abbf21, run clean_r8) and
+1.1 (commit ac8a4ef, run clean_r9) stay buildable from their own commits.
 
 ## Targets and results
 
 Figures marked *signoff* come from `signoff run` on the level named, and the
-others from the project's own checks (`make check-all`), all in run clean_r9
-at commit 328e08a (runs/clean_r9.rst). Setup is at SS (0.63 V, 100 C) and hold
-at FF, with 5% OCV and the specification's uncertainty.
+others from the project's own checks (`make check-all`), all in run clean_r10
+(runs/clean_r10.rst). Setup is at SS (0.63 V, 100 C) and hold at FF, with 5%
+OCV and the specification's uncertainty.
 
-| target | specification | measured in clean_r9 | margin | source |
+| target | specification | measured in clean_r10 | margin | source |
 |---|---|---|---|---|
 | clock, tile | 1.0 GHz | setup +0.075 ps, hold +13.8 ps, both modes and every corner (*signoff*) | | |
-| clock, top | 1.0 GHz | setup +7.8 ps, hold +7.8 ps, both modes and every corner (*signoff*) | | |
+| clock, top | 1.0 GHz | setup +32.9 ps, hold +0.97 ps, both modes and every corner (*signoff*) | | |
 | throughput | 32 elements/ns | 32 (`bench_elements_per_ns`, *signoff*) | | top-level testbench, workload run |
 | latency | ≤ 45 cycles | 22 (`bench_latency_cycles`, *signoff*) | 23 cycles | top-level testbench, workload run |
-| engine size | about 396,000 cells | 408,204 placed (16 × 24,176 + 21,388), 323,002 logic cells (*signoff*, `all_levels_cells`) | | specification, section Size |
-| tile outline | about 3:2 at 52% | 90.288 × 61.020 um, 52.0% | | `make check-utilization` |
-| clock insertion | ≤ 595 ps | 435.1 to 525.5 ps at SS, 297.8 to 375.4 ps at FF, flat over every register | 69.5 ps | `make check-clock` |
-| clock skew | ≤ 100 ps over tiles and top | 90.3 ps at SS, 77.5 ps at FF | 9.7 ps | `make check-clock` |
-| strip to row 0 | ≤ 40 ps | +7.4 ps at SS, +13.7 ps at FF | 26.3 ps | `make check-clock` |
-| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 32.7 ps, top 39.6 ps (*signoff*) | 20.4 ps | |
-| port skew | ≤ 50 ps (sign-off) | tile 18.6 ps, top 40.5 ps at SS (*signoff*) | 9.5 ps | |
-| SLVT share | ≤ 28% | tile 3.5%, top 3.8% | | `make check-slvt` |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.24%, top 1.35% (9.4 mV on VSS, 7.7 mV on VDD) (*signoff*) | 0.15 points | |
+| engine size | about 396,000 cells | 408,336 placed (16 × 24,176 + 21,520), 323,030 logic cells (*signoff*, `all_levels_cells`) | | specification, section Size |
+| tile outline | frozen 90.288 × 61.020 um, about 3:2 at 52% | 90.288 × 61.020 um (*signoff* goals), 52.0% | | `make check-utilization` |
+| die | frozen 200.880 × 602.370 um | 200.880 × 602.370 um (*signoff* goals) | | |
+| clock insertion | ≤ 595 ps | 435.0 to 517.6 ps at SS, 297.7 to 363.9 ps at FF, flat over every register | 77.4 ps | `make check-clock` |
+| clock skew | ≤ 100 ps over tiles and top | 82.6 ps at SS, 66.1 ps at FF | 17.4 ps | `make check-clock` |
+| strip to row 0 | ≤ 40 ps | +8.7 ps at SS, +15.3 ps at FF | 24.7 ps | `make check-clock` |
+| clock pin slew | ≤ 60 ps at TT (sign-off) | tile 32.7 ps, top 40.3 ps (*signoff*) | 19.7 ps | |
+| port skew | ≤ 50 ps (sign-off) | tile 18.6 ps, top 47.4 ps at SS (*signoff*) | 2.6 ps | |
+| SLVT share | ≤ 28% | tile 3.5%, top 3.9% | | `make check-slvt` |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.24%, top 1.35% (9.4 mV on VSS, 8.3 mV on VDD) (*signoff*) | 0.15 points | |
 | DRC, LVS | no error beyond a stock block's | both levels pass (*signoff*) | | |
 | router markers | 0 after every detailed route | 0 at the end of both levels' route stage and ECO | | the flow stops above 0 |
-| slew | ≤ 320 ps on every pin (sign-off) | worst 270.5 ps at SS on the top (*signoff*) | 49.5 ps | |
-| flat timing | every path of every group at SS and FF, both modes | all pass: worst boundary setup +11.3 ps at SS (chain hop), worst hold inside a tile +14.1 ps and inside the top +7.8 ps at FF | | `make check-flat-timing` |
+| slew | ≤ 320 ps on every pin (sign-off) | worst 308.5 ps at FF on the top (*signoff*) | 11.5 ps | |
+| flat timing | every path of every group at SS and FF, both modes | all pass: worst boundary setup +11.3 ps at SS (chain hop), worst hold inside a tile +14.1 ps and inside the top +8.8 ps at FF | | `make check-flat-timing` |
 | scan | 11 chains, every flop but the synchronizer stages that the specification exempts | all 11 chains shift in simulation | | `make check-scan-shift`, `make check-floorplan` |
 | reset | no control output unknown after reset | none unknown (Icarus, four-state) | | `make check-reset-x` |
 | mutants | 85% of 30, 70% of 20 in control, counted at release by each level's own bench | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (*signoff*) | | runs/bench_r4.rst |
@@ -58,87 +59,75 @@ at FF, with 5% OCV and the specification's uncertainty.
 | power | | 190.8 mW for the engine at TT, 11.10 mW a tile (*signoff*) | | |
 | hand-off views | Liberty at each corner against the layout | within 0.02 ps at SS, TT and FF in both modes | | `make check-views` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit ac8a4ef, whose design and flow are 328e08a's with
-clean_r9's figures in `runs/signoff.csv`, so that `make signoff` there
-compares its figures with clean_r9's. It changes the flow, not the RTL, the outline,
-the pins or any limit of the specification. Every figure in the table below
-comes from run clean_r9 at that commit, against release 1.0's run clean_r8
-(byte-identical to clean_r7) at 3abbf21. clean_r9 ran `make -j3 signoff` from
-an empty build in 3 h 40 min with `SIGNOFF_RECORD=--record`, since the
-figures change, so `runs/signoff.csv` holds clean_r9's figures; then `signoff
-run --release` on each level from the same build.
+Release 1.2 is the commit that records clean_r10's figures in `runs/signoff.csv` ("Release 1.2: ..."). clean_r10 ran `make -j3 signoff
+SIGNOFF_RECORD=--record` from an empty build in 3 h 31 min, on a machine
+with no earlier build, starting at 970a6da; its clone moved forward to
+275dd44 (testbench, documents and run records only) while the tile's route
+stage ran, so that the top's sign-off ran the new bench. Then `signoff run
+--release` ran on each level from the same build.
 
 | level | `signoff run` | `signoff run --release` |
 |---|---|---|
 | `ewu_tile` | SIGNOFF PASS, 27 checks (the record check not applicable under `--record`) | SIGNOFF PASS, 28 checks |
 | `ewu_top` | SIGNOFF PASS, 29 checks (the record check not applicable under `--record`) | SIGNOFF PASS, 30 checks |
 
-| change | release 1.0 (clean_r8) | release 1.1 (clean_r9) |
+| change | release 1.1 (clean_r9) | release 1.2 (clean_r10) |
 |---|---|---|
-| The tile's route stage sizes the crossing inputs and repairs setup (8 ps) and hold (17 ps) before its detailed route; its ECO repairs setup to 3 ps | the ECO changed 1,183 cells and its router ended at 649 markers (runs/tile_r2.rst) | the ECO changes 8 cells and its router ends at 0 |
-| After DRT-1231 the ECO saves its database and routes again in a new session | a second call in the same session reported the first call's markers again | the tile's ECO stopped on DRT-1231 once and its new session ended at 0 markers in 8 passes; the top's retry ran in a development run (top_r8: 0 markers) and was not needed in clean_r9 |
-| Every detailed route of both levels stops the flow above 0 router markers, with the count by type and layer in its log | the flow did not stop on the router's count | 0 at the end of all four detailed routes |
-| The tile's tree clocks its scan lockup latches a level above their leaves | tile port skew 49.4 ps, tile clock skew 79.2 ps at SS | 18.6 ps and 51.3 ps |
-| The H-tree's rule takes its M5 and M7 widths from the LEF width tables (0.12 and 0.16 um) at the spacing tables' 0.072 um | 0.048 and 0.064 um, not listed in the tables | within the tables; top route and ECO at 0 markers; H-tree arrival at the tiles 248.2 to 262.4 ps at SS |
-| The strip's tree moves branches past over-long latency buffers, sizes weak clock gates and pulls registers more than 30 ps early | strip's registers 421.4 to 513.5 ps at SS | 424.8 to 498.6 ps before the ECO; the ECO's tap delay then moved them to 451.8 to 525.5 ps (see below) |
-| Proofs on the whole FMA that no zero total takes the +1 and that every NaN is 0x7FC00000; the tile bench checks the NaN encoding at every FMA output and requantizer input | argued by hand | `make prove`, `make prove-selftest` and `tests/unit/tile/run.sh --nan-fault` as expected (runs/prove_lza.rst, runs/bench_r5.rst) |
+| RTL change after freeze: the fabric control keeps a START accepted while it sees the core in reset pending, so that the next cycle aborts it or raises its request | a START handshaked in the last fabric cycle of a core reset left BUSY at 1 for ever, with no done | the core_reset run's sweep of a START on each fabric edge of the first 12 ns after `core_rst_n` rises, at eight clock phases, ends in 16 aborted dones and 32 normal jobs; it fails on the RTL before the change (runs/bench_r6.rst) |
+| The flow builds the frozen tile outline from `flow/config.tcl`, and the floorplan check compares the layout with it; the limits bound both levels' die at the frozen figures | the outline was sized from the synthesis on every build, and the sign-off bounded the die area only from above | 90.288 × 61.020 um and 200.880 × 602.370 um, held by the sign-off's goals; `make check-utilization-selftest` fails on a die one grid step narrower |
+| The top's ECO keeps a delay buffer at the strip's tap only where it lowers the total skew while the strip stays within 30 ps of row 0 (on main since release 1.1) | one buffer by the offset alone: skew 90.3 ps at SS, 77.5 ps at FF | one buffer, judged by the skew: 82.6 ps at SS, 66.1 ps at FF |
 
-The aim for the total skew was 85 ps or less at SS, and clean_r9 reached
-90.3 ps (release 1.0: 92.1 ps). The strip's tree came out of the tree stage
-within the tiles' arrivals but for its first 10 ps, which alone would give
-about 76 ps; the ECO then delayed the strip's tap by one buffer, because its
-only rule was to bring the strip's mean nearest to row 0's at the worse
-corner (19.7 ps at SS before, 13.3 ps at FF after), and this put the output
-FIFO's clock-gated head slices last, 24.5 ps after the tiles' latest
-register. Release 1.1 keeps this layout, which signs off with the smaller
-skew of the two releases; the cause and the figures are in
-runs/clean_r9.rst.
+The tile's RTL, constraints and flow are release 1.1's but for the outline
+setting, whose value is the outline that clean_r9 had sized, so the tile was
+rebuilt (this machine held no earlier build) and came out as clean_r9's: the
+same twelve sign-off figures, the same ECO and router passes, and a
+byte-identical layout picture. The top was placed and routed anew, since the
+RTL change moves its synthesis by 19 cells. No ECO script or metal patch was
+retired: both levels were laid out by the flow from their synthesis, and
+every script in `flow/` is part of it.
 
-Main after ac8a4ef: the ECO now keeps a delay buffer at the strip's tap only
-where it brings the strip nearer to row 0 while the two are more than 30 ps
-apart, or lowers the total skew while they stay within 30 ps, judged from
-the flat earliest and latest arrivals of the strip's and the tiles'
-registers. A development run of the top's ECO alone from clean_r9's routed
-layout, at 4 threads (top_r9), kept no delay buffer and measured a total
-skew of 76.4 ps at SS, 61.9 ps at FF, insertion 424.6 to 501.0 ps at SS and
-the strip 19.7 ps before row 0 at SS; `signoff run` on that layout ended in
-SIGNOFF PASS (29 checks, setup +11.9 ps, hold +8.2 ps). It is not part of
-release 1.1 and has not run in a clean build, the own checks or `--release`.
+## Release 1.1 and 1.0
 
-## Release 1.0
-
-Release 1.0 is commit 3abbf21, signed off in run clean_r8: `make -j3
-signoff` from an empty build at that commit, SIGNOFF PASS on both levels
-(tile 28 checks, top 30) and `signoff run --release` PASS on both, `make
-check-all` PASS and 27 hand-off views checked (runs/clean_r8.rst). Its
-figures are in clean_r8's record and in the first column of the table
-above. To rebuild it, check out 3abbf21 and run `make -j3 signoff` from an
-empty `build/`; it takes about four hours on this machine.
+Release 1.1 is commit ac8a4ef (design and flow of 328e08a), signed off in
+run clean_r9 with `--release` PASS on both levels (runs/clean_r9.rst).
+Release 1.0 is commit 3abbf21, signed off in run clean_r8
+(runs/clean_r8.rst). To rebuild either, check out its commit and run `make
+-j3 signoff` from an empty `build/`; it takes about four hours on this
+machine. Both have the fault that release 1.2 mends: a START handshaked in
+the last fabric cycle of a core reset leaves BUSY set until a further reset.
 
 ## What is closed and what is open
 
-Closed in release 1.1: the tile's ECO route at 0 router markers and its
-cause (runs/tile_r2.rst); a stop of the flow on any detailed route above 0
-markers; the ECO's route after DRT-1231 in a new session; the H-tree's rule
-within the technology LEF's width and spacing tables; the
-proofs of the FMA's zero total with the +1 and of its NaN encoding.
-Closed in release 1.0 and kept: the top's power grid over every channel, the
-clock slew at TT, the strip's offset from row 0, flat timing of every path
-group in both modes, one ECO stage at each level, the repeated flow steps as
-procedures, the tile's own testbench as its sign-off bench, the reset
-synchronizers' scan exception, and the hand-off views with their check
-(runs/clean_r1.rst to runs/clean_r8.rst).
+Closed in release 1.2: a START taken as the core leaves reset ends as an
+aborted done or runs (runs/bench_r6.rst); the frozen outline is built and
+held by the flow and the sign-off; the strip's tap judged by the total skew.
+Closed in release 1.1 and kept: the tile's ECO route at 0 router markers and
+its cause (runs/tile_r2.rst); a stop of the flow on any detailed route above
+0 markers; the ECO's route after DRT-1231 in a new session; the H-tree's rule
+within the technology LEF's width and spacing tables; the proofs of the FMA's
+zero total with the +1 and of its NaN encoding. Closed in release 1.0 and
+kept: the top's power grid over every channel, the clock slew at TT, the
+strip's offset from row 0, flat timing of every path group in both modes,
+one ECO stage at each level, the repeated flow steps as procedures, the
+tile's own testbench as its sign-off bench, the reset synchronizers' scan
+exception, and the hand-off views with their check (runs/clean_r1.rst to
+runs/clean_r8.rst).
 
 Open: nothing on the sign-off's pending list, and no own check fails.
 
-Weaknesses of release 1.1, found by reasoning or by a probe:
+Weaknesses of release 1.2, found by reasoning or by a probe:
 
-- The total skew is 90.3 ps at SS, 9.7 ps under the specification's limit,
-  and 77.5 ps at FF (59.2 ps in release 1.0), because the ECO's tap delay
-  moved the strip's registers after the tiles' (see Release 1.1). The fix on
-  main has run only in a development run (top_r9, 76.4 ps, sign-off PASS).
+- The top's worst hold is +0.97 ps at FF, from `m_axis_tready` to the output
+  FIFO's `pop_q`, and its port skew is 47.4 ps at SS against 50 ps: the
+  strip's tap delay buffer moves the strip's registers about 26 ps later,
+  and `a_data[72]` stays 47 ps before their mean. Flat timing of the whole
+  engine, which counts port budgets from a register chosen over the flat
+  design, gives the `m_axis_tready` path -14.9 ps at FF; it does not judge
+  port paths, and the sign-off, which does, passes (runs/clean_r10.rst).
+- The worst slew on the top is 308.5 ps at FF, 11.5 ps under the sign-off's
+  320 ps.
 - The tile keeps only 0.075 ps of setup at SS in its sign-off, on an output
   port path from `u_chain.chain_valid`, which the sign-off reads 2.4 ps worse
   than the flow's own timing (runs/tile_r2.rst). Flat timing of the whole
@@ -147,11 +136,10 @@ Weaknesses of release 1.1, found by reasoning or by a probe:
   since clean_r7, even with 5 changed cells, and then routes again in a new
   session. The session that stopped keeps its memory while the new one runs
   (about 9 GB each for the tile, 10 GB for the top).
-- The H-tree reaches the tiles within 14.2 ps at SS, not the 9.5 ps of the
-  development run top_r8, which kept release 1.0's top placement; rows 0
-  and 1 of column 0 come last.
 - The release places 3% more cells than the specification's 396,000 (the
   tile's route stage repairs to the ECO's margins before routing).
+- The START sweep runs the RTL with ideal clocks and zero-delay
+  synchronizers; where a metastable first flop resolves is not modelled.
 - The two proofs on the whole FMA rest on z3 alone (ABC's pdr timed out after
   20 minutes) and hold the clock gates open on a cell model without its latch.
 - The timing views carry no OCV derates and single-value arcs at an ideal
@@ -186,7 +174,7 @@ check-views`), and fails at the end if any part failed. With `make -j3` the
 tile's sign-off runs while the top is built, and the own checks beside the
 top's sign-off. `SIGNOFF_RECORD=--record` writes the figures into
 `runs/signoff.csv`. From an empty build it takes about four hours
-on this machine (3 h 40 min in clean_r9). A stage is rebuilt when the content of its inputs changes;
+on this machine (3 h 31 min in clean_r10). A stage is rebuilt when the content of its inputs changes;
 runs use 8 threads, and the flow repeats exactly at that count.
 
 Other targets: `make LEVEL-STAGE` for `ewu_tile` and `ewu_top` (`-synth`,
