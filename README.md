@@ -11,7 +11,7 @@ own 500 MHz clock, and the stream ports.
 
 <img src="runs/ewu_top_eco.png" width="160" alt="routed top: two columns of eight tiles below the control strip"> <img src="runs/ewu_tile_eco.png" width="300" alt="routed tile after its ECO: lane 0 in the west half, lane 1 in the east half">
 
-Release 1.2 is the commit that records clean_r10's figures in `runs/signoff.csv` ("Release 1.2: ..."). Its design, constraints and flow are
+Release 1.2 is commit 2224540. Its design, constraints and flow are
 those of commit 970a6da, its top-level testbench that of 275dd44, and its
 `runs/signoff.csv` holds the figures that run clean_r10 recorded there; the
 commits between add a check's self-test, documents and run records. Both of its levels are **signed
@@ -61,7 +61,7 @@ OCV and the specification's uncertainty.
 
 ## Release 1.2
 
-Release 1.2 is the commit that records clean_r10's figures in `runs/signoff.csv` ("Release 1.2: ..."). clean_r10 ran `make -j3 signoff
+Release 1.2 is commit 2224540. clean_r10 ran `make -j3 signoff
 SIGNOFF_RECORD=--record` from an empty build in 3 h 31 min, on a machine
 with no earlier build, starting at 970a6da; its clone moved forward to
 275dd44 (testbench, documents and run records only) while the tile's route
