@@ -10,7 +10,8 @@ on the chip, one beside each matrix cluster. The ports and registers are
 given in the Lachute-EWU interface specification, and this guide covers what
 you need to place, supply, clock and time the block.
 
-Both levels are signed off and released (release 1.2, commit 2224540). Every measured figure names its run in the run records. The figures
+Both levels are signed off and released (release 1.2, commit 2224540).
+Every measured figure names its run in the run records. The figures
 of both levels come from run clean_r10, one ``make signoff`` from an empty
 build folder, which built both levels to their ECO layouts and ran their
 sign-off, the project's own checks and the hand-off views on them; its
